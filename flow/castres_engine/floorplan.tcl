@@ -89,19 +89,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 along the rows, straps on M5 and M6, supply pins on M6
-# where the top's grid lands from M7.
+# where the top's grid lands from M7. The M5 pitch sets the rails' longest
+# run to a via, which dominates the drop at the clock buffers beside the
+# tables.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $core_m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The tables take their supply on M4; the M5 straps cross them.
+# The tables take their supply on M4 rails that run the width of the macro.
+# Each table draws a quarter of the engine's power, so M5 straps cross the
+# rails every micron or so instead of at the core pitch.
 define_pdn_grid -name tables -voltage_domains CORE -macro -cells $table_master -halo [list $table_halo $table_halo $table_halo $table_halo]
+add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch $table_m5_pitch -offset 0.300
 add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
 
 pdngen
 

@@ -38,6 +38,9 @@ set pin_layers          {M4 M5}
 set signal_layers       M2-M6
 set top_layer           M6
 set supply_layer        M6
+set core_m5_pitch       2.16
+set core_m6_pitch       2.7
+set table_m5_pitch      1.08
 set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
 

@@ -23,16 +23,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 feed M5 and M6 straps in the channels, as in the
 # engines. M7 runs over everything and is the only layer that meets the
-# engines' M6 pins. M8 and M9 carry the bump current: at 6.25 um a pair,
-# eight pairs of M9 straps fall in each bump pitch and two or three straps
-# of a rail lie under every pad.
+# engines' M6 pins. Each engine draws about a fifth of the block's current
+# through those crossings, so M7 has twice the M6 density. M8 and M9 carry
+# the bump current: at 6.25 um a pair, eight pairs of M9 straps fall in
+# each bump pitch and two or three straps of a rail lie under every pad.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins $supply_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 1.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.40  -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 6.25  -offset 1.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 6.25  -offset 1.000
 
