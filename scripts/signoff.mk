@@ -339,8 +339,9 @@ signoff-summary:
 	  else echo "$$check  FAIL  did not run"; fi; \
 	done
 
-# Every level from its sources to GDS, then each level's whole sign-off run,
-# the engine first because the top's run needs its pass, then the project's
+# Every level from its sources to GDS, then each level's whole sign-off run
+# in the functional and the shift workload, the engine first because the
+# top's run needs its pass, then the project's
 # own checks and their negative tests. Every step runs even after one
 # fails, and the run ends non-zero if any did. The sign-off runs stand on
 # lines of their own, because make -n carries out every line that calls
@@ -349,8 +350,10 @@ signoff: $(SIGNOFF_FINAL)
 	$(call void,$(SIGNOFF_CHECKS))
 	mkdir -p $(OWN)
 	rm -f $(OWN)/failed_steps
-	signoff run signoff/$(ENGINE).toml || echo "$(ENGINE) sign-off run" >> $(OWN)/failed_steps
-	signoff run signoff/$(TOP).toml || echo "$(TOP) sign-off run" >> $(OWN)/failed_steps
+	signoff run signoff/$(ENGINE).toml -D workload=func || echo "$(ENGINE) sign-off run, func" >> $(OWN)/failed_steps
+	signoff run signoff/$(ENGINE).toml -D workload=shift || echo "$(ENGINE) sign-off run, shift" >> $(OWN)/failed_steps
+	signoff run signoff/$(TOP).toml -D workload=func || echo "$(TOP) sign-off run, func" >> $(OWN)/failed_steps
+	signoff run signoff/$(TOP).toml -D workload=shift || echo "$(TOP) sign-off run, shift" >> $(OWN)/failed_steps
 	$(MAKE) --no-print-directory -k signoff-own || echo "own checks" >> $(OWN)/failed_steps
 	$(MAKE) --no-print-directory -k signoff-negative || echo "negative tests" >> $(OWN)/failed_steps
 	$(MAKE) --no-print-directory signoff-summary

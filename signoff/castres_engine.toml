@@ -2,8 +2,13 @@
 # castres_engine.toml : sign-off configuration of the segment engine
 # ---------------------------------------------------------------------------
 
-include = "signoff/castres_engine.limits.toml"
+include = ["signoff/castres_engine.limits.toml", "signoff/castres_engine.$workload.toml"]
+name    = "castres_engine-$workload"
 design  = "designs/castres_engine.json"
+
+# Workload for power and IR: func or shift (-D workload=shift)
+[vars]
+workload = "func"
 
 [files]
 synth = "build/castres_engine/synth/synth.v"
