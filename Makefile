@@ -293,9 +293,10 @@ top-early: engine-views $(TOP_BUILD)/synth/synth.v
 
 engine-ci: engine-place engine-checks engine-equiv
 
-# The testbench and its mutants at each level, each in a folder of its own.
+# The testbench, its coverage and its mutants at each level, each in a
+# folder of its own.
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
 
 ci: engine-ci engine-views engine-early top-early function-$(ENGINE) function-$(TOP)
 
