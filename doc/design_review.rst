@@ -16,8 +16,8 @@ The findings are listed below with their fixes and the test or run that
 covers each. Tests are runs of the testbench, goals are figures checked by
 sign-off, and flow runs are checks on the implemented design. The status
 column gives the result of the latest run of each: the testbench runs of
-sign-off's bench check at both levels, the engine's whole sign-off run, and
-the layout figures of the run records.
+sign-off's bench check, the whole sign-off runs of both levels in both
+workloads, and the project's own checks on the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,8 @@ the layout figures of the run records.
        forced to 0 while ``test_mode`` is low.
      - Sign-off constrained and sdc checks in all four modes at both
        levels
-     - passed at both levels (whole runs, all four modes)
+     - passed at both levels in the whole runs of both workloads (top: 33
+       constrained and 44 sdc items in all four modes)
    * - R6
      - The TAP's MBIST select drove the macro multiplexers on ``clk``
        without synchronization. Set during a redetect pass, it split a
@@ -92,7 +93,9 @@ the layout figures of the run records.
        and func. The gaps are measured mean to mean and a shortfall is
        recorded with its figure.
      - Shift-gap script at SS and FF on the routed design
-     - open: 0.944 ns at SS on an earlier routed top
+     - open: 0.9883 ns at SS and 0.9944 ns at FF on flat timing of the
+       final layouts; the flow balances the groups to 0.8 ps of each other,
+       and flat timing puts the engines 11.5 ps earlier
    * - R8
      - A payload LLR field of ``5'b10000`` restarted a packet, and a cut
        packet was taken as complete, so a sample could be written into a
@@ -115,7 +118,8 @@ the layout figures of the run records.
        sized for it.
      - Static IR at first placement, then sign-off ir in both workloads
        (activity from ``workload`` and ``shift_power``)
-     - open: functional workload engine 1.10% against 0.4%, top 1.28% against 2.0%; shift workload not run
+     - passed: functional workload engine 0.34% and top 1.26% from the
+       bump pads, shift workload engine 0.08% and top 0.42%
    * - L1
      - The weak flag can change within a run of one pattern, so a forward
        that compares the pattern alone adds a sample to the wrong entry.

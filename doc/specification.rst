@@ -650,6 +650,12 @@ M1 rails and M5 and M6 straps, with its supply pins on M6. The top has M7,
 M8 and M9 straps, and its grid reaches the engines' M6 pins through M7. The
 top is fed over the footprint of each bump pad on the M9 straps.
 
+Each rail's straps lie 2.16 um apart on the engine's M5 and 2.7 um apart on
+its M6, so that no rail segment runs more than about 1 um to a via. Each
+table draws about a quarter of the engine's power, so M5 straps cross its
+M4 supply bars every 1.08 um. The top's M7 straps lie 5.4 um apart for each
+rail over the engines.
+
 12.2 Budget
 -----------
 

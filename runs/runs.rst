@@ -87,12 +87,54 @@ the stage does not give.
      - 0
      - 0
      - 61,380 um² die, 73.9%
+   * - power_grid
+     - engine
+     - routed, filled, views
+     - +25.7
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 3,178 um² cells, 54.1%
+   * - first_pass (engine runs)
+     - engine
+     - whole sign-off runs, func and shift
+     - +36.4
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 54.1%
+   * - first_pass (top flow)
+     - top
+     - routed, filled, GDS
+     - +11.3
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
+   * - first_pass (top runs)
+     - top
+     - whole sign-off runs, func and shift
+     - +16.1
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
 
 
 2 Records
 =========
 
 Each run above has a short record beside this file: window_sizing.rst,
-engine_place.rst, engine_route.rst, top_place.rst and top_route.rst, and
-the sign-off runs' console lines in signoff_castres_engine.txt and
-signoff_castres_rte.txt. The table's first column names them.
+engine_place.rst, engine_route.rst, top_place.rst, top_route.rst,
+power_grid.rst, first_pass.rst and rtl_freeze.rst. The sign-off runs'
+console lines of the first full pass are in signoff_castres_engine-func.txt,
+signoff_castres_engine-shift.txt, signoff_castres_rte-func.txt and
+signoff_castres_rte-shift.txt, and the project's own checks in
+own_checks.txt. The table's first column names them. The runs named
+signoff_castres_engine and signoff_castres_rte were the first whole runs
+on the earlier layouts; their console lines were replaced by those of the
+first full pass.
