@@ -21,8 +21,9 @@ SIGNOFF_ENGINE_PARITY ?= $(ENGINE_BUILD)/scan_inversion.txt
 SIGNOFF_TOP_CHAINS    ?= $(TOP_BUILD)/scan_chains.txt
 SIGNOFF_TOP_PARITY    ?= $(TOP_BUILD)/scan_chains.summary.txt
 
-# The flow's last targets, which make signoff builds first
-SIGNOFF_FINAL         ?= $(ENGINE_BUILD)/final.gds $(TOP_BUILD)/final.gds
+# The flow's last targets, which make signoff builds first, and the top's
+# bump feed points, which its sign-off run compares with the committed copy
+SIGNOFF_FINAL         ?= $(ENGINE_BUILD)/final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/4_ir.rpt
 
 SIGNOFF_MODES         ?= func shift capture mbist
 SIGNOFF_CORNERS       ?= SS FF
