@@ -342,9 +342,9 @@ signoff-summary:
 
 # Every level from its sources to GDS, then each level's whole sign-off run
 # in the functional and the shift workload, the engine first because the
-# top's run needs its pass, then the project's
-# own checks and their negative tests. Every step runs even after one
-# fails, and the run ends non-zero if any did. The sign-off runs stand on
+# top's run needs its pass, then the project's own checks and their
+# negative tests. Every step runs even after one fails, and the run ends
+# non-zero if any did. The sign-off runs stand on
 # lines of their own, because make -n carries out every line that calls
 # make.
 signoff: $(SIGNOFF_FINAL)
