@@ -311,3 +311,9 @@ engine-image: $(ENGINE_BUILD)/final.png
 
 $(ENGINE_BUILD)/final.png: $(ENGINE_BUILD)/final.def $(ENGINE_FLOW)/images.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ENGINE_FLOW)/images.tcl > $(ENGINE_BUILD)/final.image.log 2>&1
+
+# Deliverables built from the final layouts
+-include scripts/reports.mk
+-include scripts/handoff.mk
+-include scripts/mbist.mk
+-include scripts/sizes.mk
