@@ -23,7 +23,22 @@ module castres_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the pin.
-  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+  // Scan controls the reset straight from the pin. The bypass is one kit
+  // cell, so that synthesis cannot fold it into the reset logic of each
+  // register, and case analysis on test_mode stops rst_n at this cell.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (stage2_q),
+    .A2 (test_mode_n),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
