@@ -66,13 +66,3 @@ from   = ["rst_n"]
 to     = ["u_reset_sync.stage1_q", "u_reset_sync.stage2_q"]
 modes  = ["func", "mbist"]
 reason = "two-stage synchronizer: asynchronous assertion, release synchronous to clk"
-
-# The synchronizer's output falls as soon as rst_n asserts and is the
-# synchronous reset of every other register. A register that samples that
-# edge is in reset one cycle later either way, and the release comes only
-# through the two stages.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["func", "mbist"]
-reason = "asynchronous assertion of the synchronous reset; the release is synchronized"

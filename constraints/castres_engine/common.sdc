@@ -61,9 +61,8 @@ set_output_delay {*}$outside -min 0           $data_outputs
 # In the scan modes the synchronizer is bypassed and the tester drives rst_n
 # as a timed input on the scan clock. In the functional modes it is
 # asynchronous and reaches only the synchronizer's clear pins, so those paths
-# keep the engine share of the period as a bound and have no hold check. The
-# bound names the clear pins because synthesis would otherwise also time the
-# bypass, which case analysis holds off.
+# keep the engine share of the period as a bound and have no hold check.
+# The bypass is a kit cell that case analysis on test_mode holds off there.
 if {$budget_clock eq "scan_clk"} {
   set_input_delay {*}$outside -max $top_budget [get_ports rst_n]
   set_input_delay {*}$outside -min 0           [get_ports rst_n]

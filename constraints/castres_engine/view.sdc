@@ -18,7 +18,7 @@ set_clock_groups -physically_exclusive -group [get_clocks clk] -group [get_clock
 
 set_load 5 [all_outputs]
 
-# rst_n reaches the registers as data only through the test bypass of the
-# reset synchronizer. The engine's own scan constraints time that path, so
-# the view keeps rst_n as the asynchronous reset that the top sees.
-set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
+# No exception is set on rst_n: the timing model leaves out exceptions
+# with -through or -to. Its setup and hold arcs against clk therefore
+# include the synchronizer's test bypass, which test_mode holds off in func,
+# and the top's func constraints bound rst_n at the engine pins.

@@ -37,18 +37,18 @@ set_case_analysis [expr {[string match *QN [get_full_name $grant_pin]] ? 1 : 0}]
 # Reset
 # ---------------------------------------------------------------------------
 
-# rst_n is asynchronous. Its paths to the synchronizers of the top and of
-# each engine are bounded by one clk period and have no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# Its paths to data pins are false here. They pass the synchronizers' test
-# bypass, which test_mode holds off but which synthesis folds into each
-# register's reset logic where case analysis cannot block it, or the
-# synchronizers' asynchronous clear, the reset crossing of the sign-off
-# configuration. Flat timing found them 62 ps over the period inside the
-# engines.
-set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
+# rst_n is asynchronous, and test_mode holds the synchronizers' test bypass
+# off at its kit cell, so rst_n reaches only the synchronizers' clear pins:
+# the top's, and each engine's behind its rst_n pin, whose view gives the
+# recovery and removal of its synchronizer. The assertion needs no timing
+# and the release is synchronized, so these paths are bounded by one clk
+# period for the skew between the five synchronizers and have no hold check.
+set reset_clears [all_registers -async_pins]
+if {[llength [get_lib_cells -quiet */castres_engine]] > 0} {
+  set reset_clears [concat $reset_clears [get_pins u_engine*/rst_n]]
+}
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
+set_false_path -hold -from [get_ports rst_n] -to $reset_clears
 
 set lane_clock clk
 source [file join [file dirname [info script]] common.sdc]
