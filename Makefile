@@ -46,7 +46,7 @@ ENGINE_VIEW := $(ENGINE_BUILD)/views/$(ENGINE)_SS.lib
 
 all: engine-ci
 
-engine: engine-views engine-gds engine-final-equiv
+engine: engine-views engine-gds engine-final-equiv $(ENGINE_BUILD)/insertion.txt
 
 # ---------------------------------------------------------------------------
 # Stage inputs by content
@@ -82,6 +82,7 @@ $(eval $(call input_sums,3_place,$(ENGINE_BUILD)/2_scan.odb $(ENGINE_FLOW)/place
 $(eval $(call input_sums,4_clock,$(ENGINE_BUILD)/3_place.odb $(ENGINE_FLOW)/clock.tcl $(ENGINE_SETTINGS) $(ENGINE_MODE_SDC)))
 $(eval $(call input_sums,5_route,$(ENGINE_BUILD)/4_clock.odb $(ENGINE_FLOW)/route.tcl $(ENGINE_SETTINGS) $(ENGINE_MODE_SDC)))
 $(eval $(call input_sums,6_final,$(ENGINE_BUILD)/5_route.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_SETTINGS) $(ENGINE_MODE_SDC)))
+$(eval $(call input_sums,insertion,$(ENGINE_BUILD)/6_final.odb $(ENGINE_FLOW)/insertion.tcl $(ENGINE_SETTINGS) $(ENGINE_MODE_SDC)))
 $(eval $(call input_sums,views,$(ENGINE_BUILD)/6_final.odb $(ENGINE_FLOW)/views.tcl $(ENGINE_SETTINGS) $(ENGINE_SDC)/view.sdc))
 $(eval $(call input_sums,gds,$(ENGINE_BUILD)/final.def))
 
@@ -130,10 +131,14 @@ $(ENGINE_BUILD)/6_final.odb: $(ENGINE_SUMS)/6_final.sum
 	$(call layout,$(ENGINE_FLOW)/final.tcl,$(ENGINE_BUILD)/6_final.log)
 
 # Each stage writes its DEF with the database, placement its netlist and the
-# scan chains, and the last stage the final layout, netlist and insertion.
+# scan chains, and the last stage the final layout and netlist.
 $(ENGINE_BUILD)/%.def: $(ENGINE_BUILD)/%.odb ;
 $(ENGINE_BUILD)/3_place.v $(ENGINE_BUILD)/scan_chains.txt $(ENGINE_BUILD)/scan_inversion.txt: $(ENGINE_BUILD)/3_place.odb ;
-$(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/insertion.txt: $(ENGINE_BUILD)/6_final.odb ;
+$(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v: $(ENGINE_BUILD)/6_final.odb ;
+
+# The insertion delay behind each clock pin, for the top's clock balance
+$(ENGINE_BUILD)/insertion.txt: $(ENGINE_SUMS)/insertion.sum
+	$(call layout,$(ENGINE_FLOW)/insertion.tcl,$(ENGINE_BUILD)/insertion.log)
 
 # ---------------------------------------------------------------------------
 # Engine GDS
@@ -261,7 +266,7 @@ $(TOP_BUILD)/synth $(TOP_BUILD)/checks:
 $(TOP_BUILD)/synth/files.f: $(TOP_RTL) | $(TOP_BUILD)/synth
 	printf '%s\n' $(TOP_RTL) > $@
 
-$(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/files.f $(TOP_RTL) $(wildcard $(TOP_SDC_DIR)/*.sdc) tools/synth.tcl $(ENGINE_VIEW)
+$(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/files.f $(TOP_RTL) $(filter-out %/view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc)) tools/synth.tcl $(ENGINE_VIEW)
 	$(call synthesize,$(TOP),$(TOP_BUILD)/synth,$(TOP_SDC_DIR)/impl.sdc,$<,$(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib) $(ENGINE_VIEW))
 
 # Each mode's constraints on the synthesized top, with the engine by its view:

@@ -15,7 +15,16 @@ set_load 5 [all_outputs]
 
 # The timing views for the top are written without the driver, because the
 # characterization would otherwise fold its delay into every arc.
-if {![info exists ::castres_timing_view]} {
+#
+# The insertion delay that the top balances its shift groups to is taken
+# with the clock pins at the transition of the top's tree there (13 to 26 ps
+# at SS, 7 to 13 ps at FF on the routed top) and no driver. The top counts
+# its last clock buffer itself, and a BUFx2 here added 16 ps (SS) and 7 ps
+# (FF) to that figure.
+if {[info exists ::castres_insertion]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_input_transition 18 [get_ports {clk scan_clk}]
+} elseif {![info exists ::castres_timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 

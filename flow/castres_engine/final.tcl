@@ -102,6 +102,5 @@ extract_parasitics -ext_model_file $rules -for_timing -exact
 report_scene_timing $build_dir 6_final
 report_check_types -max_slew -max_capacitance -violators > $build_dir/6_final.limits.rpt
 report_clock_skew > $build_dir/6_final.skew.rpt
-report_insertion $build_dir/insertion.txt
 check_antennas -report_file $build_dir/6_final.antenna.rpt
 report_cell_usage -verbose > $build_dir/6_final.cells.rpt

@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------------------
+# insertion.tcl : engine insertion delay for the top's clock balance
+# ---------------------------------------------------------------------------
+
+source flow/common/libraries.tcl
+source flow/common/stages.tcl
+source flow/castres_engine/setup.tcl
+
+set build_dir build/$design
+
+set corner_files [read_corner_views $timing_corners $flavours $table_master]
+read_physical_views $flavours $table_master
+load_stage $build_dir 6_final
+
+set_platform_wires
+set_wire_rc -clock -layer $clock_layer
+
+# The constraints drive the clock pins as the top's tree does.
+set ::castres_insertion 1
+set ::clock_tree_built 1
+read_scenes constraints/$design {func shift} $corner_files
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing -exact
+report_insertion $build_dir/insertion.txt
