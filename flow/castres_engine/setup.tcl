@@ -94,7 +94,7 @@ set table_clock_buffer  BUFx12f_ASAP7_75t_R
 # the slew and load margin in percent of the limit.
 set timing_modes        {func shift capture mbist}
 set timing_corners      {SS FF}
-set setup_margin        5
+set setup_margin        20
 set hold_margin         10
 set slew_margin         15
 

@@ -23,7 +23,7 @@ balance_groups $build_dir/4_clock.balance.rpt 0
 set_dont_touch [lmap inst [path_stages] {$inst getName}]
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports
 detailed_placement

@@ -48,7 +48,7 @@ estimate_parasitics -placement
 # The shift enable fans out to every scan flop, so case-analysed nets are
 # repaired too.
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 buffer_bare_ports
 detailed_placement
 improve_placement

@@ -18,7 +18,7 @@ global_route -congestion_report_file $build_dir/5_route.congestion.rpt
 estimate_parasitics -global_routing
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports
 detailed_placement

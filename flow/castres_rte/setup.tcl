@@ -145,8 +145,11 @@ if {[info exists ::env(ENGINE_INSERTION)]} {
 set filler_masters  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# Hold repair aims past zero at both corners, for what routing and the
-# final extraction take away.
+# Repair aims past zero at both corners, for what routing and the final
+# extraction take away. The merge hub's blend is a ripple of eleven full
+# adders near 920 ps at SS; repaired to zero it ended between +11 and +38 ps
+# from one placement to the next.
+set setup_margin      30
 set hold_margin       10
 
 # ---------------------------------------------------------------------------
