@@ -107,7 +107,7 @@ EXPORTS := $(OWN)/export/$(ENGINE).rpt $(OWN)/export/$(TOP).rpt
 # ---------------------------------------------------------------------------
 
 $(OWN)/stamps/timing.sum: signoff-force
-	$(call stamp,$@,$(wildcard constraints/$(TOP)/*.sdc) /opt/signoff/sdc.tcl \
+	$(call stamp,$@,$(filter-out %/view.sdc,$(wildcard constraints/$(TOP)/*.sdc)) /opt/signoff/sdc.tcl \
 	  $(SIGNOFF_SCRIPTS)/flat_timing.tcl flow/common/libraries.tcl,flat_timing clock_targets)
 
 # One session a mode and corner, each engine's parasitics under its instance
@@ -341,21 +341,40 @@ signoff-summary:
 	done
 
 # Every level from its sources to GDS, then each level's whole sign-off run
-# in the functional and the shift workload, the engine first because the
-# top's run needs its pass, then the project's own checks and their
-# negative tests. Every step runs even after one fails, and the run ends
-# non-zero if any did. The sign-off runs stand on
-# lines of their own, because make -n carries out every line that calls
-# make.
-signoff: $(SIGNOFF_FINAL)
+# in the functional and the shift workload, then the project's own checks
+# and their negative tests. The engine's runs go first, because the top's
+# run reads their verdicts, and overlap the top's layout; no two whole runs
+# overlap. Every step runs even after one fails, and the run ends non-zero
+# if any did. Each run's console goes to $(OWN)/runs/NAME-WORKLOAD.log and
+# its exit status beside it.
+signoff:
 	$(call void,$(SIGNOFF_CHECKS))
-	mkdir -p $(OWN)
-	rm -f $(OWN)/failed_steps
-	signoff run signoff/$(ENGINE).toml -D workload=func || echo "$(ENGINE) sign-off run, func" >> $(OWN)/failed_steps
-	signoff run signoff/$(ENGINE).toml -D workload=shift || echo "$(ENGINE) sign-off run, shift" >> $(OWN)/failed_steps
-	signoff run signoff/$(TOP).toml -D workload=func || echo "$(TOP) sign-off run, func" >> $(OWN)/failed_steps
-	signoff run signoff/$(TOP).toml -D workload=shift || echo "$(TOP) sign-off run, shift" >> $(OWN)/failed_steps
+	mkdir -p $(OWN)/runs
+	rm -f $(OWN)/failed_steps $(OWN)/runs/*.status
+	$(MAKE) --no-print-directory -k -j2 signoff-runs || echo "layout or sign-off runs did not complete" >> $(OWN)/failed_steps
+	for run in $(SIGNOFF_RUNS); do \
+	  if [ ! -f $(OWN)/runs/$$run.status ]; then echo "$$run sign-off run did not start" >> $(OWN)/failed_steps; \
+	  elif [ "$$(cat $(OWN)/runs/$$run.status)" != 0 ]; then echo "$$run sign-off run" >> $(OWN)/failed_steps; fi; \
+	  tail -n 1 $(OWN)/runs/$$run.log 2>/dev/null | sed "s/^/$$run: /"; \
+	done
 	$(MAKE) --no-print-directory -k signoff-own || echo "own checks" >> $(OWN)/failed_steps
 	$(MAKE) --no-print-directory -k signoff-negative || echo "negative tests" >> $(OWN)/failed_steps
 	$(MAKE) --no-print-directory signoff-summary
 	@if [ -s $(OWN)/failed_steps ]; then echo "failed: $$(paste -s -d ',' $(OWN)/failed_steps)"; exit 1; fi
+
+SIGNOFF_RUNS := $(ENGINE)-func $(ENGINE)-shift $(TOP)-func $(TOP)-shift
+
+signoff-runs: $(OWN)/runs/$(TOP)-shift.status
+
+# $(call signoff_run,level,workload,prerequisites)
+define signoff_run
+$(OWN)/runs/$(1)-$(2).status: $(3) FORCE
+	mkdir -p $$(@D)
+	signoff run signoff/$(1).toml -D workload=$(2) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
+	tail -n 1 $(OWN)/runs/$(1)-$(2).log
+endef
+
+$(eval $(call signoff_run,$(ENGINE),func,$(ENGINE_BUILD)/final.gds))
+$(eval $(call signoff_run,$(ENGINE),shift,$(OWN)/runs/$(ENGINE)-func.status))
+$(eval $(call signoff_run,$(TOP),func,$(OWN)/runs/$(ENGINE)-shift.status $(SIGNOFF_FINAL)))
+$(eval $(call signoff_run,$(TOP),shift,$(OWN)/runs/$(TOP)-func.status))

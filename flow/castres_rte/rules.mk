@@ -4,7 +4,7 @@
 
 # TOP, TOP_BUILD, TOP_SDC_DIR and the engine's names come from the Makefile.
 TOP_FLOW    := flow/$(TOP)
-TOP_SDC     := $(wildcard $(TOP_SDC_DIR)/*.sdc)
+TOP_SDC     := $(filter-out %/view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc))
 TOP_SETUP   := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)
 TOP_CLOCK   := $(TOP_FLOW)/clock_paths.tcl $(TOP_FLOW)/balance.tcl
 TOP_STAMPS  := $(TOP_BUILD)/stamps
