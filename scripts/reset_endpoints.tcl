@@ -1,9 +1,11 @@
 # ---------------------------------------------------------------------------
-# reset_endpoints.tcl : endpoints that rst_n reaches, with exceptions and without
+# reset_endpoints.tcl : endpoints timed from rst_n in one mode
 # ---------------------------------------------------------------------------
 
 # Environment: MODE, SDC, TOP_NETLIST, BLOCK_NETLIST, MACROS. One session a
-# mode at SS, on the netlists alone: counting needs no parasitics.
+# mode at SS, on the netlists alone: counting needs no parasitics. Run on a
+# copy of the constraints without their rst_n exceptions, it counts every
+# endpoint that case analysis leaves open to rst_n.
 
 source flow/common/libraries.tcl
 
@@ -37,10 +39,4 @@ proc reset_endpoints {} {
 }
 
 lassign [reset_endpoints] timed kinds
-puts [format "reset %-8s timed with the constraints' exceptions: %6d endpoints %s" $::env(MODE) $timed $kinds]
-
-# Without any exception from rst_n, every endpoint that case analysis
-# leaves open to it is timed.
-reset_path -from [get_ports rst_n]
-lassign [reset_endpoints] open kinds
-puts [format "reset %-8s timed without exceptions from rst_n:   %6d endpoints %s" $::env(MODE) $open $kinds]
+puts [format "reset %-8s %6d endpoints timed from rst_n %s" $::env(MODE) $timed $kinds]
