@@ -148,9 +148,12 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # Repair aims past zero at both corners, for what routing and the final
 # extraction take away. The merge hub's blend is a ripple of eleven full
 # adders near 920 ps at SS; repaired to zero it ended between +11 and +38 ps
-# from one placement to the next.
+# from one placement to the next. The port budgets count from a register
+# nearest the mean clock arrival, which flat timing takes from the engines'
+# registers: their early arrival stood 16 ps before the top's own at FF, and
+# a west input met by 9 ps here missed by 7 ps there.
 set setup_margin      30
-set hold_margin       10
+set hold_margin       25
 
 # ---------------------------------------------------------------------------
 # Shared steps
