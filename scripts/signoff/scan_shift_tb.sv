@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// scan_shift_tb.sv : a known pattern through every scan chain
+// scan_shift_tb.sv : known patterns through every scan chain
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -12,9 +12,12 @@ module scan_shift_tb;
   // CHAIN_LENGTH, CHAIN_PARITY and LONGEST_CHAIN of the traced netlist
   `include "chain_constants.svh"
 
+  // Alternating data fills the longest chain, random data follows and fills
+  // it again, and the last LONGEST_CHAIN shifts bring both out of every chain.
   localparam int    EXTRA_SHIFTS = 128;
   localparam int    LEAST_BITS   = 32;
-  localparam int    SHIFTS       = LONGEST_CHAIN + EXTRA_SHIFTS;
+  localparam int    ALTERNATING  = LONGEST_CHAIN;
+  localparam int    SHIFTS       = ALTERNATING + LONGEST_CHAIN + EXTRA_SHIFTS + LONGEST_CHAIN;
   localparam real   PERIOD       = 5.0;
   localparam real   HIGH_TIME    = 2.5;
   localparam real   SETUP_TIME   = 0.5;
@@ -94,7 +97,7 @@ module scan_shift_tb;
       state = 32'h9E37_79B9 ^ (32'(chain + 1) * 32'h0101_0101);
       for (int shift = 0; shift < SHIFTS; shift++) begin
         state = next_state(state);
-        pattern[chain][shift] = state[7];
+        pattern[chain][shift] = shift < ALTERNATING ? 1'(shift % 2) : state[7];
       end
     end
   end
@@ -125,11 +128,13 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------
 
   // A sample taken before shift n holds the bit that went in L shifts
-  // earlier, inverted when the chain's parity is odd.
-  function automatic int mismatches(input int chain, input int length, input logic parity);
+  // earlier, inverted when the chain's parity is odd. The count stops at
+  // limit.
+  function automatic int mismatches(input int chain, input int length, input logic parity,
+                                    input int limit = SHIFTS + 1);
     int count;
     count = 0;
-    for (int shift = length; shift <= SHIFTS; shift++) begin
+    for (int shift = length; shift <= SHIFTS && count < limit; shift++) begin
       if (sampled[chain][shift] !== (pattern[chain][shift - length] ^ parity)) begin
         count++;
       end
@@ -166,8 +171,8 @@ module scan_shift_tb;
       longest = length > longest ? length : longest;
       wrong = mismatches(chain, length, CHAIN_PARITY[chain]);
       if (wrong == 0) begin
-        $display("chain %0d  PASS  %0d flops, parity %0d, %0d bits arrived", chain, length,
-                 CHAIN_PARITY[chain], SHIFTS + 1 - length);
+        $display("chain %0d  PASS  %0d flops, parity %0d, %0d alternating and %0d random bits arrived", chain,
+                 length, CHAIN_PARITY[chain], ALTERNATING, SHIFTS + 1 - length - ALTERNATING);
       end else begin
         int found_length;
         int found_parity;
@@ -176,7 +181,7 @@ module scan_shift_tb;
         // Only lengths that leave enough bits to compare are tried.
         for (int guess = 1; guess <= SHIFTS + 1 - LEAST_BITS && found_length < 0; guess++) begin
           for (int parity = 0; parity < 2 && found_length < 0; parity++) begin
-            if (mismatches(chain, guess, 1'(parity)) == 0) begin
+            if (mismatches(chain, guess, 1'(parity), 1) == 0) begin
               found_length = guess;
               found_parity = parity;
             end
@@ -194,8 +199,8 @@ module scan_shift_tb;
     end
 
     if (failed_chains == 0) begin
-      $display("scan shift  PASS  %0d chains of %0d to %0d flops shifted %0d times on staggered clocks, every pattern arrived",
-               CHAINS, shortest, longest, SHIFTS + 1);
+      $display("scan shift  PASS  %0d chains of %0d to %0d flops shifted %0d times on clocks 1 ns apart, %0d alternating and at least %0d random bits out of each",
+               CHAINS, shortest, longest, SHIFTS + 1, ALTERNATING, SHIFTS + 1 - longest - ALTERNATING);
     end else begin
       $display("scan shift  FAIL  %0d of %0d chains did not deliver their pattern", failed_chains, CHAINS);
       $error("scan shift failed");
