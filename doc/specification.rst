@@ -802,14 +802,50 @@ merge, the mark is sent near cycle 9,340, about 60 cycles inside the limit
 of 9,400. A merge that waited for the flush would start ``WINDOW`` cycles
 later and spend more than half of that margin at ``WINDOW`` 32.
 
-13.8 Die area
--------------
+13.8 Size and die area
+----------------------
 
-An engine of about 80 um by 80 um at 54% utilization holds about 3,460 um2
-of cells and macros. Its two tables take 468 um2, which leaves about 2,990
-um2 for 23,500 standard-cell instances, or about 0.13 um2 an instance
-(estimate). Four engines, the 12 um channels, the buffer bank of 4 x 20.33
-um by 166.6 um, the top's own 15,000 instances and the edge strips fit the
-starting outline of 300 um by 188 um (estimate). The final outline is
-derived from the synthesized engines at 54% utilization and the 12 um
-channels, and is fixed at RTL freeze.
+The plan put the block at about 109,000 instances, 23,500 in each engine
+and 15,000 in the top's own logic. An engine of about 80 um by 80 um at
+54% utilization holds about 3,460 um2 of cells and macros. Its two tables
+take 468 um2, which leaves about 2,990 um2 for 23,500 standard-cell
+instances, or about 0.13 um2 an instance (estimate). Four engines, the
+12 um channels, the buffer bank of 4 x 20.33 um by 166.6 um, the top's own
+15,000 instances and the edge strips fit the starting outline of 300 um by
+188 um (estimate).
+
+The engine's size is set by ``WINDOW`` (section 1), and the largest
+allowed value, 32, gives the most cells. Even at 32 the block stays under
+the plan, so no allowed ``WINDOW`` from 16 to 32 reaches the planned
+109,000 instances. No logic is added to reach them. The planned size is
+replaced by the sizes of the build of commit d599a21 at ``WINDOW`` 32,
+given below. Cells are counted without taps, tie cells, fill and decap,
+and the block's totals hold the 12 macros. The buffers and inverters that
+layout adds for repair, hold and the clock trees account for nearly all
+of the growth from synthesis to placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Plan
+     - Synthesized
+     - Placed
+   * - Engine, each
+     - 23,500
+     - 19,555
+     - 21,175
+   * - Top's own logic
+     - 15,000
+     - 11,025
+     - 18,498
+   * - Block, four engines, the top and the 12 macros
+     - 109,000
+     - 89,257 (81.9%)
+     - 103,210 (94.7%)
+
+By the engine's sign-off runs, its placed standard cells cover
+3,177.9 um2, about 0.15 um2 an instance instead of the estimated 0.13 um2,
+so the routed engine came out at 84.24 um square at 54.1% utilization.
+From it and channels of at most 12 um the outline was fixed at RTL freeze
+at 310 um by 198 um (61,380 um2, 1.57:1).
