@@ -395,6 +395,63 @@ MBIST control register clears. The MBIST request then falls, the grant falls
 and the MBIST controllers return to idle. Functional traffic on ``clk`` is
 not affected.
 
+8.1 Test mode
+-------------
+
+While ``test_mode`` is high, the registers of each shift group are clocked
+by the group's scan clock (``scan_clk_top`` for the top, ``scan_clk_engine0``
+to ``3`` for the engines) and ``clk`` is deselected at every clock
+multiplexer. While ``test_mode`` is low, the scan clocks are deselected. The
+reset synchronizers are bypassed in test mode, so ``rst_n`` is applied
+directly as the synchronous reset of every ``clk``-domain register, with no
+synchronizer delay. ``test_mode`` must change only while ``clk`` and all five
+scan clocks are low, because the clock multiplexers are not glitch-free.
+
+The effect of one rising clock edge on the ``clk``-domain registers is given
+below for ``scan_enable`` low. The TAP registers and the macro contents are
+not affected by ``rst_n`` in either mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 54
+
+   * - ``test_mode``
+     - ``rst_n``
+     - Rising edge
+     - Effect
+   * - 0
+     - 0 or 1
+     - ``clk``
+     - Normal operation, with ``rst_n`` through the synchronizers (section 8)
+   * - 0
+     - 0 or 1
+     - Any scan clock
+     - None
+   * - 1
+     - 0 or 1
+     - ``clk``
+     - None
+   * - 1
+     - 0
+     - Scan clock of a group
+     - Every register of the group takes its reset value
+   * - 1
+     - 1
+     - Scan clock of a group
+     - The registers of the group advance exactly as at a rising edge of
+       ``clk`` in func mode (capture)
+
+After the first rising edge of ``scan_clk_top`` with ``test_mode`` high and
+``rst_n`` low, ``east_valid`` and ``east_llr`` are 0. Because a deselected
+clock moves no register, a pass that is stopped with ``clk`` low and taken
+through test mode without a scan clock edge continues unchanged when
+``test_mode`` returns low and ``clk`` restarts.
+
+To return to func mode after a test-mode reset, ``rst_n`` is held low while
+``test_mode`` falls and is then released with ``clk`` running. The west
+lanes accept a packet from the fifth rising edge of ``clk`` after ``rst_n``
+rises, as after any reset.
+
 9 Test access port
 ==================
 
