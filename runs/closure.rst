@@ -1,0 +1,163 @@
+=====================================
+Run record: closure of the first pass's misses
+=====================================
+
+The first full pass left the top's mutant score under its bar, the shift
+gaps under 1 ns, every path from ``rst_n`` to a data pin false at the top,
+and the top's setup slack at SS hanging on one placement (+38.4 ps in one
+build, +11.3 ps in the next). Each was taken to its cause. Two trial builds
+of both levels were made outside the sign-off run: build A (reset
+synchronizer cell, setup margins, engine insertion without its driver in
+every scene) and build B (the committed insertion session). The figures of
+the sign-off run itself are in the record of that run.
+
+1 Reset exceptions
+==================
+
+Synthesis folded the synchronizers' test bypass (``test_mode ? rst_n :
+synchronized reset``) into the reset logic of every register, where case
+analysis on ``test_mode`` cannot stop it. The top's func and mbist
+constraints therefore made every path from ``rst_n`` to a data pin false,
+which would also have hidden a real use of ``rst_n`` in logic. The bypass
+is now one kit cell (``u_bypass``, AO22 with its select inverter) inside
+the synchronizer's wrapper, so the same case analysis stops ``rst_n`` at
+the cell. The func and mbist constraints bound ``rst_n`` to the
+synchronizers' clear pins alone (the top's, and each engine's ``rst_n`` pin
+where the engines are read by their views), by one period and without a
+hold check, because the assertion is asynchronous and the release is
+synchronized. The sign-off configurations lose the crossing entry that
+covered the folded bypass, which the crossing check found to match nothing
+once the cell stood.
+
+The timing model of a block leaves out exceptions given with ``-through``
+or ``-to`` (the layout tool warns of it), so the engine's view never
+carried its ``rst_n`` exception; the line was removed from the view's
+constraints, and the view's ``rst_n`` arcs are bounded by the top's func
+constraints.
+
+``scripts/reset_endpoints.tcl`` counted the endpoints that ``rst_n``
+reaches in flat timing on the netlists of the first pass (before) and of
+build A (after), each with the committed constraints and with a copy
+whose ``rst_n`` exceptions are removed and whose ``rst_n`` is timed from
+``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Before, timed
+     - Before, reachable
+     - After, timed
+     - After, reachable
+   * - func
+     - 164 (142 clock-gate enables, 22 gate pins)
+     - 4,169 (4,017 D, 142 ENA, 10 RESETN)
+     - 10 (RESETN)
+     - 10 (RESETN)
+   * - mbist
+     - 148 (141 clock-gate enables, 7 gate pins)
+     - 4,182 (4,031 D, 141 ENA, 10 RESETN)
+     - 10 (RESETN)
+     - 10 (RESETN)
+
+Before, 4,027 register data and clear pins behind ``rst_n`` were false
+(the sign-off command's exception check had counted 7,612 excepted
+endpoints over its own set of paths). After, nothing from ``rst_n`` is
+false in func or mbist: it reaches the ten clear pins of the five
+synchronizers and nothing else. Flat timing of build A passed setup in all
+four modes at SS and FF (worst +33.9 ps, func SS, inside an engine) and hold
+(+9.4 ps, func FF).
+
+2 Shift gaps
+============
+
+The top balances its five shift groups to one mean register arrival, and
+takes each engine's part behind its clock pin from the engine's own run.
+That run drove the clock pins through the BUFx2 of the engine's
+constraints, which counted 16.0 ps (SS) and 7.4 ps (FF) of driver into the
+insertion, and flat timing then put the engines 11.5 ps (SS) early. The
+engine's insertion is now taken in a session of its own
+(``flow/castres_engine/insertion.tcl``) in which the clock pins have the
+transition that the top's tree gives them (18 ps; 13 to 26 ps at SS and 7
+to 13 ps at FF measured on the routed top) and no driver, since the top
+counts its last clock buffer itself. The sign-off command's constraint
+check requires a driving cell on every input, so the engine's sign-off
+constraints keep the BUFx2 and only the insertion session drops it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Engine insertion, SS / FF (ps)
+     - Narrowest gap, SS (ns)
+     - Narrowest gap, FF (ns)
+     - Engines against the top, SS (ps)
+   * - first pass, three builds
+     - 262.9 / 139.6
+     - 0.944, 0.9881, 0.9883
+     - 0.9944
+     - -11.7
+   * - build A
+     - 240.8 / 133.2
+     - 0.9970
+     - 0.9967
+     - -0.1 (mean), spread 3.7
+   * - build B
+     - 242.7 / 134.5
+     - 0.9967
+     - 0.9980
+     - -0.8 (mean), spread 3.5
+
+The engines now arrive with the top on average, within 1 ps. What is left
+is the spread between the four engines, 3 to 4 ps at SS, which the flow's
+balance does not see: it adds one insertion figure to each engine pin,
+while each pin gets its own transition from the top's tree. Five gaps fill
+the 5 ns period exactly, so their sum is 5 ns, and every gap reaches 1 ns
+only when all five groups arrive at exactly the same time. With any spread
+at all, one gap is under 1 ns. The target stays in the pending list with the
+best figure.
+
+3 Setup margin
+==============
+
+The worst path at SS in func, in both builds of the first pass, ran inside
+the merge hub from ``mean_q`` to ``blended_q``: a ripple of eleven full
+adders (FAx1) with its repair buffers, 920 ps of logic behind a clock gate.
+Its wires are short (0.5 to 1.9 fF a net), so the hub's spread along the
+channel arms does not set it. The cause was the repair: the top repaired
+setup to zero slack at placement, clock and routing, so whatever routing
+and extraction took or gave decided the end result (+38.4 ps in one build,
++11.3 ps in the next). The top now repairs to a margin of 30 ps and the
+engine to 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func, SS)
+     - First pass
+     - Build A
+     - Build B
+   * - Top, global route (ps)
+     - +11.9
+     - +67.3
+     - —
+   * - Top, final (ps)
+     - +11.3
+     - +100.6
+     - +99.0
+   * - Engine, final (ps)
+     - +36.4
+     - +33.9
+     - +44.4
+   * - Flat timing (ps)
+     - +11.3
+     - +33.9
+     - +44.4
+
+Flat timing of build B failed hold by 6.8 ps at FF in func and mbist, at a
+west input (``west_sample[1]`` to ``u_west_input.lane_sample[1]``) that the
+flow had met by 9.4 ps. The port budgets count from the register nearest
+the mean clock arrival. The flow, which reads the engines by their views,
+takes it from the top's registers (early arrival 243.0 ps at FF), and flat
+timing takes it from the engines' (226.8 ps). The top's hold repair now aims
+at 25 ps in place of 10, for that difference.
