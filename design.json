@@ -104,7 +104,8 @@
       "+test=reset_tap",
       "+test=extremes",
       "+test=gaps",
-      "+test=config"
+      "+test=config",
+      "+test=mbist_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,7 +89,8 @@ The ports of ``castres_rte`` are listed below. ``N`` is ``SCAN_CHAINS``
    * - ``tdo``
      - out
      - 1
-     - Test data out, driven on the falling edge of ``tck``
+     - Test data out, driven on the falling edge of ``tck``; 0 outside
+       Shift-IR and Shift-DR
    * - ``trst_n``
      - in
      - 1
@@ -378,6 +379,9 @@ The outcome where two requests meet on one resource is given below.
 8 Resets
 ========
 
+8.1 Functional reset
+--------------------
+
 ``rst_n`` resets the whole ``clk`` domain: the lanes, the sequencer, the
 configuration registers, the targets, the table valid bits, the MBIST
 controllers and the MBIST grant. A pass in progress is abandoned and its
@@ -389,6 +393,38 @@ West words presented before the fifth rising edge of ``clk`` after ``rst_n``
 rises are ignored, so a packet must start at that edge or later. East lanes
 are not valid from the first rising edge of ``clk`` after ``rst_n`` falls
 until a pass sends an LLR or a pass-end mark.
+
+8.2 Functional reset during memory BIST
+---------------------------------------
+
+``rst_n`` stops an MBIST run at once. While ``rst_n`` is low,
+``MBIST_STATUS`` reads 0 in its grant, done and fail bits, the first two
+once their synchronizers to ``tck`` have followed. What follows the
+release depends on the request bit that ``MBIST_CTRL`` holds when ``rst_n``
+rises, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Request bit
+     - Outcome after the release
+   * - 1
+     - The grant returns before the first packet after the reset can end, so
+       a ``PASS`` write in that packet is refused and counted in status bit
+       2. If the start bit is also set, a new run starts as soon as the
+       grant returns, without a new rising edge of start. Done and the fail
+       bits read 0 until that run ends.
+   * - 0
+     - No grant is given. A packet that starts at the fifth rising edge of
+       ``clk`` can start a pass, and its lane words own the sample buffers
+       from the first one.
+
+A run overwrites the sample buffers whether it ends or not, so the pass
+after it must be a load pass.
+
+8.3 Test reset
+--------------
 
 ``trst_n`` resets only the TAP: the instruction becomes ``IDCODE`` and the
 MBIST control register clears. The MBIST request then falls, the grant falls
