@@ -105,7 +105,7 @@
       "+test=extremes",
       "+test=gaps",
       "+test=config",
-      "+test=mode_switch"
+      "+test=mbist_reset"
     ]
   },
   "spec": "doc/specification.rst",
