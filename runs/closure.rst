@@ -5,11 +5,13 @@ Run record: closure of the first pass's misses
 The first full pass left the top's mutant score under its bar, the shift
 gaps under 1 ns, every path from ``rst_n`` to a data pin false at the top,
 and the top's setup slack at SS hanging on one placement (+38.4 ps in one
-build, +11.3 ps in the next). Each was taken to its cause. Two trial builds
-of both levels were made outside the sign-off run: build A (reset
+build, +11.3 ps in the next). Each was taken to its cause. Three trial
+builds of both levels were made outside the sign-off run: build A (reset
 synchronizer cell, setup margins, engine insertion without its driver in
-every scene) and build B (the committed insertion session). The figures of
-the sign-off run itself are in the record of that run.
+every scene), build B (the committed insertion session) and build C (B with
+the top's hold margin of section 3). Build C has the design inputs of the
+sign-off run's commit. The figures of the sign-off run itself are in its
+own record.
 
 1 Reset exceptions
 ==================
@@ -39,7 +41,11 @@ constraints.
 reaches in flat timing on the netlists of the first pass (before) and of
 build A (after), each with the committed constraints and with a copy
 whose ``rst_n`` exceptions are removed and whose ``rst_n`` is timed from
-``clk``:
+``clk``. Each count is one session of the layout tool with ``MODE``,
+``SDC`` (the mode's file or the copy, made with ``grep -v -- "-from
+[get_ports rst_n]"`` and a closing ``set_input_delay 0 -clock clk
+[get_ports rst_n]``), ``TOP_NETLIST`` and ``BLOCK_NETLIST`` (the exports of
+``make signoff-export``) and ``MACROS`` set:
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +113,11 @@ constraints keep the BUFx2 and only the insertion session drops it.
      - 0.9967
      - 0.9980
      - -0.8 (mean), spread 3.5
+   * - build C
+     - 242.7 / 134.5
+     - 0.9989
+     - 0.9975
+     - +0.3 (mean), spread 1.7
 
 The engines now arrive with the top on average, within 1 ps. What is left
 is the spread between the four engines, 3 to 4 ps at SS, which the flow's
@@ -160,4 +171,7 @@ flow had met by 9.4 ps. The port budgets count from the register nearest
 the mean clock arrival. The flow, which reads the engines by their views,
 takes it from the top's registers (early arrival 243.0 ps at FF), and flat
 timing takes it from the engines' (226.8 ps). The top's hold repair now aims
-at 25 ps in place of 10, for that difference.
+at 25 ps in place of 10, for that difference. In build C the top's flow
+ended at +16.9 ps of hold at FF and flat timing at +3.9 ps (``west_llr[11]``
+to its lane register), with setup at +83.4 ps in the top's flow and +44.4 ps
+in flat timing (inside an engine).
