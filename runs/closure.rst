@@ -175,3 +175,84 @@ at 25 ps in place of 10, for that difference. In build C the top's flow
 ended at +16.9 ps of hold at FF and flat timing at +3.9 ps (``west_llr[11]``
 to its lane register), with setup at +83.4 ps in the top's flow and +44.4 ps
 in flat timing (inside an engine).
+
+4 Mutants
+=========
+
+The top's ``all`` draw had left six survivors at 24 of 30 (bar 26). The
+testbench gained three kinds of test, written from the interface, which
+now states each outcome:
+
+- ``rst_n`` asserted in the middle of an MBIST march (run ``mbist_reset``,
+  interface section 8.2): the status over the TAP reads 0 while ``rst_n``
+  is low, the held request and start run a new march after the reset, a
+  packet in the first cycle that accepts a word is refused and counted,
+  and an inverted march then fails all twelve macros.
+- Every output in every cycle that the interface defines: ``scan_out`` at 0
+  while ``test_mode`` is low, ``tdo`` at 0 outside the shift states, and
+  the east lanes from the first edge of a reset and between passes.
+- Lane 3 started in a quiet span with targets that keep every state's
+  start metric on a different predecessor, so that the start metrics reach
+  the first core LLRs (interface section 2.3 sets them to 0 at a pass's
+  first word), after a reset in the middle of a pass (run ``reset_clk``).
+
+The reset synchronizer's new cells brought two survivors into the engine's
+draw (``rst_n`` inverted at the bypass, and the clock multiplexer's select
+stuck at its inverter), and its score fell to 25 of 30. Run ``mode_switch``
+(interface section 8.4) takes a pass through test mode from mid-traffic:
+capture pulses with ``rst_n`` high keep the state, ``clk`` moves nothing in
+test mode and the scan clocks nothing outside it, ``rst_n`` low resets the
+east lanes through the bypass, and a packet follows in the first cycle after
+the functional reset. Each new check was seen to fail on a broken copy of
+the RTL or the bench (scratch builds, not committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant check (``--only mutants``)
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - Wall time
+     - Largest process
+   * - top, first pass
+     - 24
+     - 16
+     - —
+     - —
+   * - top, RTL of the first pass, with the MBIST and output tests
+     - 26
+     - 17
+     - 24 min
+     - 23.1 GB
+   * - engine, reset cell, before ``mode_switch``
+     - 25
+     - —
+     - —
+     - —
+   * - engine, reset cell, with ``mode_switch``
+     - 27
+     - 18
+     - 11 min
+     - 5.8 GB
+
+Survivors that no test at the ports reaches, at the top: the BIST clock
+gate's reset term (every reset during a run still clocks the buffer BIST
+once, because the grant or the busy flag is high at that edge; other extra
+edges only touch flags that the next start clears), the scan-output gate
+of an engine chain (the engines' RTL ties ``scan_out`` low, and only the
+stitched netlist carries chain data), the ``word_first`` term of the
+accumulate's core end (every pass ends each lane with 32 flush words, and
+``rst_n`` clears the register), and engine 0's synchronizer releasing one
+edge early (engine 0 then sees only the top's reset-state outputs, and the
+top combines its ``lane_ready`` with the other three engines'). At the
+engine, three survivors are left: the BIST write enable stuck on (the
+March C- overwrites and rereads every word, and a load pass clears the
+valid bits before any read), a reliability update that needs near-tie
+sectors, and a weak flag moved between passes that seldom changes a
+rounded target.
+
+The top's equivalence proofs, which could set survivors aside, did not
+finish in any run. The check starts two Yosys processes of about 21 GB
+each side by side; on this 47 GB machine, alone or not, they fill the
+memory and are killed (``yosys exited with -9``), so the survivors are
+counted as survivors.
