@@ -203,8 +203,11 @@ stuck at its inverter), and its score fell to 25 of 30. Run ``mode_switch``
 capture pulses with ``rst_n`` high keep the state, ``clk`` moves nothing in
 test mode and the scan clocks nothing outside it, ``rst_n`` low resets the
 east lanes through the bypass, and a packet follows in the first cycle after
-the functional reset. Each new check was seen to fail on a broken copy of
-the RTL or the bench (scratch builds, not committed).
+the functional reset. The MBIST reset, ``tdo``, ``scan_out`` and lane 3
+checks were each seen to fail on a broken copy of the RTL or the bench
+(scratch builds, not committed); the earlier start of the east-lane check
+was not. The ``mode_switch`` checks failed on the engine's two new
+survivors.
 
 .. list-table::
    :header-rows: 1
