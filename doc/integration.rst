@@ -20,30 +20,12 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block is not signed off. Each figure below names the run that gave
-it, and the figures of the layout will change with the next sign-off run.
-The runs are listed below. All of them read the same final layouts of the
-two levels, whose design files are unchanged at commit d599a21.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Run
-     - Content
-   * - Top runs
-     - Whole sign-off runs of ``castres_rte`` in the func and the shift
-       workload, on the tree of commit b648eac with the layout built at
-       commit f83f667
-   * - Engine runs
-     - Whole sign-off runs of ``castres_engine`` in both workloads, on the
-       tree of commit e8add4e
-   * - Own checks
-     - The project's own checks (``make signoff-own``) on the final
-       layouts of both levels
-   * - Final layout
-     - The final layouts and the flow's reports beside them, counted by
-       ``make sizes`` at commit d599a21
+The block is not signed off (section 10). Its figures come from release
+1.0: one ``make signoff`` from a clean checkout of commit ``8d09b14``, which
+built both levels to GDS and ran the sign-off command on each level in both
+workloads and the project's own checks on the final layouts. The hand-off
+views, IR maps, shift hold reports and instance counts were made from the
+same layouts. The run is recorded in the project's run records.
 
 2 Placement
 ===========
@@ -127,8 +109,8 @@ a BUFx2 driver, and every output into 5 fF apart from the east lanes.
 
 Every budget is counted from the mean arrival of the clock at the block's
 registers, not from the clock pin. In the final layout the registers of
-every group are clocked about 444.5 ps after the ``clk`` pin at SS and
-241.5 ps at FF (the top flow's arrival report at its final stage). The
+every group are clocked about 457 ps after the ``clk`` pin at SS and
+247 ps at FF (the top flow's arrival report at its final stage). The
 chip's clock tree should therefore reach the block's ``clk`` pin about
 that much ahead of the front end's and the decoder's registers, or their
 paths lose the difference from their share.
@@ -545,17 +527,16 @@ every SRAM figure in the views is an estimate.
 9 Sizes
 =======
 
-The placed block holds 103,210 instances without taps, tie cells and
+The placed block holds 104,045 instances without taps, tie cells and
 fill, against the planned 109,000 (specification, section 13.8). Each
-engine holds 21,175, the top's own logic 18,498, and the 12 SRAM macros
-count once each. These are the counts of the final layout, and
-``make sizes`` writes the full table with the synthesized counts beside
-them.
+engine holds 21,123, the top's own logic 19,541, and the 12 SRAM macros
+count once each. ``make sizes`` writes the full table with the synthesized
+counts beside them.
 
 10 Open items
 =============
 
-The block is not signed off. The open items of its sign-off are listed
+The block is not signed off. The open items of release 1.0 are listed
 below with their figures.
 
 .. list-table::
@@ -566,22 +547,23 @@ below with their figures.
      - Figure
      - Effect on integration
    * - Shift gaps
-     - 0.9883 ns at SS and 0.9944 ns at FF between the top and engine 0,
-       against at least 1 ns, on flat timing of the final layouts (own
-       checks). The top flow balances the groups to 0.9996 ns, but takes
-       each engine's insertion from the engine's own run, which reads
-       11 ps (SS) and 6 ps (FF) more than flat timing. Five gaps fill the
-       5 ns period, so at least one stays at or under 1 ns.
+     - 0.9989 ns at SS and 0.9975 ns at FF, against at least 1 ns, on flat
+       timing of the final layouts (own checks). The engines arrive with
+       the top to within 0.3 ps on average and within 1.7 ps of each
+       other. Five gaps fill the 5 ns period, so every gap reaches 1 ns
+       only with all five groups equal to the picosecond.
      - Skew between the chip's paths to one instance's scan clock pins
-       can add to the shortfall one for one (section 4).
-   * - Mutants of the top
-     - 24 of 30 caught (80%, bar 85%) in the top's func sign-off run, 25
-       of 30 in its first run on the same layout. The control set gives
-       16 of 20. The survivors are differences that no port shows, such as
-       the scan-output gate of an engine chain and engine 0's reset
-       synchronizer first stage stuck high.
-     - None on the views. The item measures how much of the RTL the
-       testbench observes.
+       adds to the shortfall one for one (section 4).
+   * - Hold buffers of the top
+     - 8.73% of the top's own cell area (limit under 8%), 2.38% over the
+       block, from a hold repair raised to 25 ps for flat timing at the
+       west inputs.
+     - None.
+   * - Engine gate-level run
+     - The engine's sign-off runs failed the gate-level check on one
+       testbench run, whose check of ``scan_out`` in test mode was wrong.
+       The corrected testbench passes the check on the same layout; a
+       whole run is still due.
+     - None on the views.
 
-Figures of the layout in sections 2 to 4, 9 and 10 come from the final
-layouts named in section 1 and will change with the next full build.
+Figures of the layout in sections 2 to 4, 9 and 10 come from release 1.0.

@@ -123,6 +123,51 @@ the stage does not give.
      - 0
      - 0
      - 61,380 um² die, 74%
+   * - closure build A (top flow)
+     - top
+     - routed, filled, GDS; flat timing
+     - +100.6 (flat +33.9)
+     - 0
+     - +9.2 (FF; flat +9.4)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
+   * - closure build B (top flow)
+     - top
+     - routed, filled, GDS; flat timing
+     - +99.0 (flat +44.4)
+     - 0
+     - +9.1 (FF; flat -6.8)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
+   * - closure build C (top flow)
+     - top
+     - routed, filled, GDS; flat timing
+     - +83.4 (flat +44.4)
+     - 0
+     - +16.9 (FF; flat +3.9)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
+   * - release_1_0 (engine runs)
+     - engine
+     - make signoff, whole runs, func and shift
+     - +50.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 54.4%
+   * - release_1_0 (top runs)
+     - top
+     - make signoff, whole runs, func and shift
+     - +90.1
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 61,380 um² die, 74.2%
 
 
 2 Records
@@ -130,11 +175,11 @@ the stage does not give.
 
 Each run above has a short record beside this file: window_sizing.rst,
 engine_place.rst, engine_route.rst, top_place.rst, top_route.rst,
-power_grid.rst, first_pass.rst and rtl_freeze.rst. The sign-off runs'
-console lines of the first full pass are in signoff_castres_engine-func.txt,
-signoff_castres_engine-shift.txt, signoff_castres_rte-func.txt and
-signoff_castres_rte-shift.txt, and the project's own checks in
-own_checks.txt. The table's first column names them. The runs named
-signoff_castres_engine and signoff_castres_rte were the first whole runs
-on the earlier layouts; their console lines were replaced by those of the
-first full pass.
+power_grid.rst, first_pass.rst, rtl_freeze.rst, closure.rst (builds A to
+C) and release_1_0.rst. The sign-off runs' console lines of release 1.0
+are in signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
+signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their
+figures in signoff.csv (written by the sign-off command's ``--record``), and the project's own checks in own_checks.txt. The table's
+first column names them. The console lines of earlier whole runs were
+replaced by those of later ones and stay in the history of the
+repository.

@@ -11,66 +11,73 @@ hardened segment engines (`castres_engine`, placed as `u_engine0` to
 
 ![Routed top: sample buffers in the west bank, 2 by 2 engines, merge hub at the channel crossing](runs/castres_rte_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS from the
-committed flow and have whole sign-off runs in the functional and the shift
-workload. The engine gives SIGNOFF PASS in both. The top passes every
-check but its mutant score, and the project's own clock-targets script
-finds the narrowest shift gap 12 ps under 1 ns. Both misses are listed in
-`signoff/pending` with their figures and causes. The RTL is frozen (see
-below).
+**Release 1.0: commit `8d09b14`, not signed off.** One `make signoff`
+from a clean checkout of that commit built both levels to GDS and ran the
+sign-off command on each level in both workloads and the project's own
+checks (record `runs/release_1_0.rst`). It left three items open:
+
+- The engine's gate-level check failed on one testbench run
+  (`mode_switch`), whose check of `scan_out` in test mode did not follow
+  the interface. The testbench was corrected after the run (commit
+  `27c2cfe`), and the engine's bench, coverage, mutant and gate-level
+  checks then passed on the same layout; a whole run is still due.
+- The narrowest shift gap is 0.9989 ns at SS and 0.9975 ns at FF (limit
+  1 ns). Five gaps fill the 5 ns period, so the target holds only with all
+  five shift groups equal to the picosecond.
+- The top's hold buffers are 8.73% of its own cell area (limit under 8%;
+  2.38% over the block), after its hold repair was raised for flat timing.
+
+@TOP_STATUS@
 
 ## Targets and results
 
-Figures come from the runs named. The engine's runs were made on the tree of
-commit `e8add4e` and the top's on that of commit `b648eac`, with both levels
-built by `make` from the committed flow; later commits change only documents
-and records. "Engine runs" and "top runs" are the whole sign-off runs of
-each level in the two workloads (console excerpts in `runs/signoff_*.txt`);
-"own checks" are the project's scripts of `make signoff-own` on the same
-layouts (`runs/own_checks.txt`).
+Every figure below comes from the `make signoff` run on commit `8d09b14`
+(consoles in `runs/signoff_*.txt`, own checks in `runs/own_checks.txt`),
+unless its row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +36.4 ps, hold +10.4 ps; top (engines by their views): setup +16.1 ps, hold +5.7 ps; flat across the hierarchy: setup +11.3 ps, hold +5.8 ps, all four modes | engine runs, top runs, own checks |
+| Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +50.1 ps, hold +10.2 ps; top (engines by their views): setup @TOP_SETUP@, hold @TOP_HOLD@; flat across the hierarchy: setup +44.4 ps, hold +3.9 ps, all four modes | sign-off runs, own checks |
 | Pass, first west word to the pass-end mark | at most 9,400 cycles | 9,373 | testbench `workload` |
 | Latency, sample in to LLR out | at most `WINDOW` + 12 (44) | 41 | testbench `workload` |
-| Engine size | 23,500 instances planned | 19,557 synthesized cells at `WINDOW` 32 | engine runs, window_sizing |
-| Top's own size | 15,000 instances planned | 11,027 synthesized cells | top runs |
-| Static IR per rail at 1.25x | 3% (2.0% top, 0.4% engine at simulated power) | functional workload: engine 0.34%, top 1.26% from the bump pads; shift workload: engine 0.08%, top 0.42% | engine runs, top runs, power_grid |
+| Size | about 109,000 instances (23,500 an engine, 15,000 the top's own) | 104,045 placed without taps, ties and fill (95.5%): 21,123 an engine, 19,541 the top's own, 12 SRAMs; 88,873 synthesized | `make sizes` (`runs/sizes.txt`) |
+| Static IR per rail at 1.25x | 3% (2.0% top, 0.4% engine at simulated power) | functional workload: engine 0.35%, top @TOP_IR_FUNC@ from the bump pads; shift workload: engine 0.07%, top @TOP_IR_SHIFT@ (estimates: SRAM power) | sign-off runs, `runs/ir_maps/` |
 | Vt mix | SLVT at most 32% | 0% at both levels | own checks |
-| Hold buffers | under 8% of cell area | engine 0.92%, top 5.25%, whole block 1.62% | own checks |
-| Skew per domain | 100 ps | flat `clk` 33.3 ps, scan clocks 23.1 to 26.0 ps, `tck` 4.1 ps | own checks |
-| Shift gaps | at least 1 ns mean to mean at SS and FF | 0.9883 ns at SS, 0.9944 ns at FF, top to engine 0 (missed) | own checks, first_pass |
+| Hold buffers | under 8% of cell area | engine 1.10%, top 8.73% (missed), whole block 2.38% | own checks |
+| Skew per domain | 100 ps | flat `clk` 36.9 ps, scan clocks 32.8 to 36.9 ps, `tck` 1.5 ps | own checks |
+| Shift gaps | at least 1 ns mean to mean at SS and FF | 0.9989 ns at SS, 0.9975 ns at FF (missed) | own checks, `runs/closure.rst` |
 | Shift group size | at most a quarter of the flops | 21.2% (each engine), top 14.7% | own checks |
-| Scan chains | at most 1,000 flops, none crossing a partition | 28 chains of 685 to 713 flops, none crossing; every chain shifts on the final netlist | own checks |
-| Utilization of the engine | 54% | 54.1% | own checks |
+| Scan chains | at most 1,000 flops, none crossing a partition | 28 chains of 685 to 713 flops, none crossing; every chain shifts alternating and random data on the final netlist | own checks |
+| MBIST through IEEE 1149.1 | all twelve macros | march passes on the final netlists; a stuck bit in a sample buffer and in an engine table each reported at the TAP with the macro named | own checks (`runs/mbist.txt`) |
+| Utilization of the engine | 54% | 54.4% (sign-off), 53.8% (own check, cells and tables) | sign-off runs, own checks |
 | Channels | at most 12 um | 11.92 um at most | own checks |
-| Outline | about 1.6:1 | 310 x 198 um, 61,380 um2 (1.57:1) | rtl_freeze |
-| Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | engine runs, top runs |
-| Coverage | 90% of lines and branches | engine RTL 100% of lines, 99.5% of branches; whole RTL 100%, 99.8% | engine runs, top runs |
-| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 18 of 20; top 24 of 30 (missed; 25 in its first run on the same layout) and 16 of 20 | engine runs, top runs |
+| Outline | about 1.6:1, die at most 61,380 um2 | 310 x 198 um, 61,380 um2 (1.57:1) | sign-off runs |
+| Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | sign-off runs |
+| Coverage | 90% of lines and branches | engine RTL 100% of lines, 99.5% of branches; whole RTL @TOP_COV@ | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 19 of 20; top @TOP_MUT@ | sign-off runs |
+
+The shift hold reports of both levels and of flat timing at SS and FF are
+excerpted in `runs/shift_hold/`, the IR maps of both rails in both
+workloads are in `runs/ir_maps/`, and the hand-off views' manifest is
+`runs/handoff_manifest.txt`.
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the
-reference model (`model/`) and the self-checking testbench (`tb/`), eleven
-runs that pass on the RTL and on both levels' netlists from random starts;
-the RTL of both levels, frozen; constraints for both levels in the four
-modes; both levels stitched, clocked, routed and filled, with GDS, and the
-engine's LEF and Liberty for each corner; static IR in both workloads at
-both levels; flat timing, skew, chains, scan shift simulation, four-state
-reset simulation and the layout targets by the project's own scripts, each
-seen to fail once on a bad input; coverage in CI.
+reference model (`model/`) and the self-checking testbench (`tb/`); the RTL
+of both levels, frozen at its last change (`d453fd9`, the reset
+synchronizer's bypass as one kit cell, see `runs/closure.rst`); constraints
+for both levels in the four modes, with the reset exceptions through the
+synchronizers' clear pins alone; both levels routed and filled to GDS;
+static IR in both workloads at both levels; flat timing, skew, chains, scan
+shift, the four-state reset run and the MBIST run on the final netlists by
+the project's own scripts, each seen to fail once on a bad input; the
+hand-off views (`make handoff`), IR maps, shift hold reports and instance
+counts; the integration notes (`doc/integration.rst`).
 
-Open: the top's mutant score (24 of 30, survivors that no port shows) and
-the shift gaps (0.9883 ns). Both stand in `signoff/pending` with their
-causes.
-
-RTL freeze: the RTL is frozen at this tree; its last change is commit
-`24c1702`. The routed engine is 84.24 um square at 54.1% utilization, which
-with channels of at most 12 um gives the top's outline of 310 um by 198 um
-(61,380 um2, 1.57:1). The derivation is in `runs/rtl_freeze.rst`. A later
-RTL change needs a reason from a report, a review or a failing test.
+Open: the engine's whole sign-off runs with the corrected testbench, the
+shift gaps and the top's hold-buffer share, each in `signoff/pending` or in
+the release record with its figure and cause.
 
 ## Use
 
@@ -86,7 +93,12 @@ mutants at both levels through the sign-off command.
 `make signoff` rebuilds both levels from the checkout to GDS, runs the
 sign-off command on each level in both workloads
 (`signoff run signoff/NAME.toml -D workload=func` or `=shift`), and then the
-project's own checks and their negative tests.
+project's own checks and their negative tests, the MBIST run on the final
+netlists among them. On the final layouts, `make handoff` writes the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner
+and SDC a mode, with a manifest) into `build/handoff/`, `make ir-maps`
+draws the IR maps from the sign-off runs, `make shift-hold` writes the shift
+hold reports, and `make sizes` counts the instances against the plan.
 
 The sign-off command `signoff` is installed on the machine and is the
 project's sign-off; only SIGNOFF PASS is signed off. The synthesis, layout,
@@ -106,4 +118,4 @@ are listed in `tools/README.rst`. The testbench also runs in Verilator with
 | `scripts/` | checks of the flow and of the targets that sign-off doesn't measure |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `runs/` | table of runs, run records, layout pictures |
+| `runs/` | table of runs, run records, layout pictures, IR maps, report excerpts |
