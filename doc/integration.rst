@@ -194,20 +194,21 @@ every figure here is an estimate.
      - Top, bumps to engine pins (VDD, VSS)
      - Engine, pins to cells (VDD, VSS)
    * - func
-     - 120.5 mW
-     - 172 mA
-     - 1.26% (8.84 mV at ``u_engine3``), 1.20%
-     - 0.32%, 0.34% (2.40 mV)
+     - 120.0 mW
+     - 171 mA
+     - 1.26% (8.81 mV at ``u_engine3``), 1.19%
+     - 0.32%, 0.35% (2.42 mV)
    * - shift
      - 36.8 mW
      - 53 mA
-     - 0.42% (2.93 mV), 0.40%
-     - 0.08%, 0.07%
+     - 0.40%, 0.43% (2.98 mV)
+     - 0.07%, 0.07%
 
-Power and the top's drops come from the top runs, the engine's drops from
-the engine runs. The current is the power over 0.70 V. The limit is 3% per
-rail at 1.25 times each workload's power, which is 2.4% at the simulated
-power, shared as 2.0% for the top and 0.4% for the engine. The two
+Power and the top's drops come from the top's sign-off runs of release
+1.0, the engine's drops from the engine's runs. The current is the power
+over 0.70 V. The limit is 3% per rail at 1.25 times each workload's power,
+which is 2.4% at the simulated power, shared as 2.0% for the top and 0.4%
+for the engine. The two
 levels' drops add, to at most 1.58% on VDD in the func workload. In that
 workload an instance draws about 14 mA through each VDD bump on average,
 and its power density is about 2.0 W/mm2. The SoC's two instances draw

@@ -14,20 +14,32 @@ hardened segment engines (`castres_engine`, placed as `u_engine0` to
 **Release 1.0: commit `8d09b14`, not signed off.** One `make signoff`
 from a clean checkout of that commit built both levels to GDS and ran the
 sign-off command on each level in both workloads and the project's own
-checks (record `runs/release_1_0.rst`). It left three items open:
+checks (record `runs/release_1_0.rst`). Both levels ended at SIGNOFF FAIL,
+and two of the project's own checks missed:
 
 - The engine's gate-level check failed on one testbench run
   (`mode_switch`), whose check of `scan_out` in test mode did not follow
   the interface. The testbench was corrected after the run (commit
   `27c2cfe`), and the engine's bench, coverage, mutant and gate-level
   checks then passed on the same layout; a whole run is still due.
+- The top failed its crossing, mutant, level and record checks (below).
 - The narrowest shift gap is 0.9989 ns at SS and 0.9975 ns at FF (limit
   1 ns). Five gaps fill the 5 ns period, so the target holds only with all
   five shift groups equal to the picosecond.
 - The top's hold buffers are 8.73% of its own cell area (limit under 8%;
   2.38% over the block), after its hold repair was raised for flat timing.
 
-@TOP_STATUS@
+The top's two runs passed timing, IR, DRC, LVS, equivalence and the
+gate-level runs and failed four items, each taken to its cause after the
+run. A reset crossing into each engine's own synchronizer was left unlisted
+when the entry for the old folded bypass was removed; it is listed now, and
+the crossing check then passed on the same layout. The mutant score was 25
+of 30 (bar 26): the proof that sets one survivor aside ran beside a second
+proof of about 21 GB and was killed for memory on this 47 GB machine, while
+the mutant runs in which it finished reached 26 of 30. The level check
+reads the engine's FAIL, and the record check compared the new figures with
+the old ones, which were renewed with the sign-off command's `--record`
+after the run.
 
 ## Targets and results
 
@@ -37,11 +49,11 @@ unless its row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +50.1 ps, hold +10.2 ps; top (engines by their views): setup @TOP_SETUP@, hold @TOP_HOLD@; flat across the hierarchy: setup +44.4 ps, hold +3.9 ps, all four modes | sign-off runs, own checks |
+| Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +50.1 ps, hold +10.2 ps; top (engines by their views): setup +90.1 ps, hold +2.8 ps; flat across the hierarchy: setup +44.4 ps, hold +3.9 ps, all four modes | sign-off runs, own checks |
 | Pass, first west word to the pass-end mark | at most 9,400 cycles | 9,373 | testbench `workload` |
 | Latency, sample in to LLR out | at most `WINDOW` + 12 (44) | 41 | testbench `workload` |
 | Size | about 109,000 instances (23,500 an engine, 15,000 the top's own) | 104,045 placed without taps, ties and fill (95.5%): 21,123 an engine, 19,541 the top's own, 12 SRAMs; 88,873 synthesized | `make sizes` (`runs/sizes.txt`) |
-| Static IR per rail at 1.25x | 3% (2.0% top, 0.4% engine at simulated power) | functional workload: engine 0.35%, top @TOP_IR_FUNC@ from the bump pads; shift workload: engine 0.07%, top @TOP_IR_SHIFT@ (estimates: SRAM power) | sign-off runs, `runs/ir_maps/` |
+| Static IR per rail at 1.25x | 3% (2.0% top, 0.4% engine at simulated power) | functional workload: engine 0.35%, top 1.26% from the bump pads; shift workload: engine 0.07%, top 0.43% (estimates: SRAM power) | sign-off runs, `runs/ir_maps/` |
 | Vt mix | SLVT at most 32% | 0% at both levels | own checks |
 | Hold buffers | under 8% of cell area | engine 1.10%, top 8.73% (missed), whole block 2.38% | own checks |
 | Skew per domain | 100 ps | flat `clk` 36.9 ps, scan clocks 32.8 to 36.9 ps, `tck` 1.5 ps | own checks |
@@ -53,8 +65,8 @@ unless its row names another run.
 | Channels | at most 12 um | 11.92 um at most | own checks |
 | Outline | about 1.6:1, die at most 61,380 um2 | 310 x 198 um, 61,380 um2 (1.57:1) | sign-off runs |
 | Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | sign-off runs |
-| Coverage | 90% of lines and branches | engine RTL 100% of lines, 99.5% of branches; whole RTL @TOP_COV@ | sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 19 of 20; top @TOP_MUT@ | sign-off runs |
+| Coverage | 90% of lines and branches | engine RTL 100% of lines, 99.5% of branches; whole RTL 100% and 100% | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 19 of 20; top 25 of 30 (missed; 26 where the proofs finished) and 16 of 20 | sign-off runs |
 
 The shift hold reports of both levels and of flat timing at SS and FF are
 excerpted in `runs/shift_hold/`, the IR maps of both rails in both
