@@ -87,9 +87,12 @@ the project's own scripts, each seen to fail once on a bad input; the
 hand-off views (`make handoff`), IR maps, shift hold reports and instance
 counts; the integration notes (`doc/integration.rst`).
 
-Open: the engine's whole sign-off runs with the corrected testbench, the
-shift gaps and the top's hold-buffer share, each in `signoff/pending` or in
-the release record with its figure and cause.
+Open: whole sign-off runs of both levels with the corrected testbench and
+the top's new crossing entry (each fix passed its check on the same
+layouts, not yet a whole run); the top's mutant score, which reaches the
+bar only when the sign-off command's memory-bound proof finishes; the shift
+gaps; the top's hold-buffer share. The last two stand in `signoff/pending`,
+the others in the release record, each with its figure and cause.
 
 ## Use
 
