@@ -818,7 +818,7 @@ The engine's size is set by ``WINDOW`` (section 1), and the largest
 allowed value, 32, gives the most cells. Even at 32 the block stays under
 the plan, so no allowed ``WINDOW`` from 16 to 32 reaches the planned
 109,000 instances. No logic is added to reach them. The planned size is
-replaced by the sizes of the build of commit d599a21 at ``WINDOW`` 32,
+replaced by the sizes of release 1.0 (commit 8d09b14) at ``WINDOW`` 32,
 given below. Cells are counted without taps, tie cells, fill and decap,
 and the block's totals hold the 12 macros. The buffers and inverters that
 layout adds for repair, hold and the clock trees account for nearly all
@@ -833,19 +833,21 @@ of the growth from synthesis to placement.
      - Placed
    * - Engine, each
      - 23,500
-     - 19,555
-     - 21,175
+     - 19,476
+     - 21,123
    * - Top's own logic
      - 15,000
-     - 11,025
-     - 18,498
+     - 10,957
+     - 19,541
    * - Block, four engines, the top and the 12 macros
      - 109,000
-     - 89,257 (81.9%)
-     - 103,210 (94.7%)
+     - 88,873 (81.5%)
+     - 104,045 (95.5%)
 
-By the engine's sign-off runs, its placed standard cells cover
-3,177.9 um2, about 0.15 um2 an instance instead of the estimated 0.13 um2,
-so the routed engine came out at 84.24 um square at 54.1% utilization.
+The top's own logic grows most from synthesis to placement, with 2,808
+hold buffers from a hold repair aimed at 25 ps. By the engine's sign-off
+runs, its placed standard cells cover 3,158 um2, about 0.15 um2 an
+instance instead of the estimated 0.13 um2, so the routed engine came out
+at 84.24 um square at 54.4% utilization.
 From it and channels of at most 12 um the outline was fixed at RTL freeze
 at 310 um by 198 um (61,380 um2, 1.57:1).
