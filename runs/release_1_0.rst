@@ -3,16 +3,21 @@ Run record: make signoff and release 1.0
 =====================================
 
 ``make signoff`` ran once, as one command, on a clean clone of commit
-``8d09b14`` with an empty build folder, from 05:15 to 07:28 (133 minutes). It
+``8d09b14`` with an empty build folder, on 2026-12-21 from 05:15 to 07:28
+UTC (133 minutes). It
 built both levels from the sources to GDS, ran the sign-off command on each
 level in the functional and the shift workload, and then the project's own
 checks and their negative tests. The engine's two runs overlapped the top's
 layout, as the make rule lays down, and no two whole runs overlapped. The
 own checks and their negative tests were started by hand with ``make
 signoff-own`` and ``make signoff-negative`` in the same folder once the top's
-layout stood, beside the top's sign-off runs, and ``make signoff`` found
-them done when it reached them. Release 1.0 is this commit and these
-layouts. The consoles are in ``signoff_castres_*.txt`` and the own checks in
+layout stood, beside the top's func run, and ``make signoff`` ran again
+only the two that had failed and the negative tests when it reached them.
+Other work shared the machine during the run: a CI run of the same commit
+in the first hour, a trial of the engine's gate-level check on the same
+layout, and the deliverables of section 5. The top's func run therefore
+had less memory than a run alone; its shift run had the machine to itself.
+Release 1.0 is this commit and these layouts. The consoles are in ``signoff_castres_*.txt`` and the own checks in
 ``own_checks.txt``.
 
 1 Results
