@@ -17,9 +17,9 @@ Other work shared the machine during the run: a CI run of the same commit
 in the first hour, a trial of the engine's gate-level check on the same
 layout, and the deliverables of section 5. The top's func run therefore
 had less memory than a run alone. The shift run's mutant check had the
-machine to itself and lost the same proof.
-Release 1.0 is this commit and these layouts. The consoles are in ``signoff_castres_*.txt`` and the own checks in
-``own_checks.txt``.
+machine to itself and lost the same proof. Release 1.0 is this commit and
+these layouts. The consoles are in ``signoff_castres_*.txt`` and the own
+checks in ``own_checks.txt``.
 
 1 Results
 =========
