@@ -128,8 +128,11 @@ flow inputs):
    PASS  mutants      2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
 
-That is not a whole run, so the engine stands at SIGNOFF FAIL in this
-record until the next ``make signoff``.
+A whole run of the engine in the func workload then followed, at commit
+``95a6b71`` on the same layout, and gave SIGNOFF PASS with 28 checks passed
+(``signoff_castres_engine-func_fixed.txt``). It is not part of ``make
+signoff``, so the engine stands at SIGNOFF FAIL in this record until the
+next one, and its shift workload was not run again.
 
 3 Top
 =====

@@ -20,8 +20,10 @@ and two of the project's own checks missed:
 - The engine's gate-level check failed on one testbench run
   (`mode_switch`), whose check of `scan_out` in test mode did not follow
   the interface. The testbench was corrected after the run (commit
-  `27c2cfe`), and the engine's bench, coverage, mutant and gate-level
-  checks then passed on the same layout; a whole run is still due.
+  `27c2cfe`), and a whole run of the engine in the func workload on the
+  same layout then gave SIGNOFF PASS (commit `95a6b71`,
+  `runs/signoff_castres_engine-func_fixed.txt`); `make signoff` is still
+  due.
 - The top failed its crossing, mutant, level and record checks (below).
 - The narrowest shift gap is 0.9989 ns at SS and 0.9975 ns at FF (limit
   1 ns). Five gaps fill the 5 ns period, so the target holds only with all
