@@ -148,12 +148,19 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # Repair aims past zero at both corners, for what routing and the final
 # extraction take away. The merge hub's blend is a ripple of eleven full
 # adders near 920 ps at SS; repaired to zero it ended between +11 and +38 ps
-# from one placement to the next. The port budgets count from a register
-# nearest the mean clock arrival, which flat timing takes from the engines'
-# registers: their early arrival stood 16 ps before the top's own at FF, and
-# a west input met by 9 ps here missed by 7 ps there.
+# from one placement to the next.
 set setup_margin      30
-set hold_margin       25
+set hold_margin       10
+
+# The port budgets count from a register nearest the mean clock arrival.
+# This flow takes the one nearest the mean at SS and FF together, sign-off
+# and flat timing the one nearest it at each corner alone, whose early
+# arrival at FF stood 14 to 17 ps earlier: a west input met by 9 ps here
+# missed by 7 ps in flat timing. A hold margin of 25 ps everywhere mended
+# it but buffered every path under 25 ps (8.7% of the top's cell area in
+# hold buffers). The repair steps time the west inputs alone that much
+# harder (common.sdc reads the allowance).
+set port_hold_allowance 16
 
 # ---------------------------------------------------------------------------
 # Shared steps
