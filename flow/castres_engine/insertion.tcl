@@ -22,4 +22,18 @@ read_scenes constraints/$design {func shift} $corner_files
 set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing -exact
-report_insertion $build_dir/insertion.txt
+
+# The insertion grows with the transition at the clock pins, by about a
+# third of it at SS and a quarter at FF, and the top's tree gives each
+# engine's pins their own (17 to 24 ps at SS, 8 to 13 ps at FF on the
+# routed top). The table spans them, and the top reads the insertion at
+# each pin's own transition.
+set insertion_transitions {4 8 12 16 20 24 28 32}
+file delete $build_dir/insertion.txt
+foreach transition $insertion_transitions {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_input_transition $transition [get_ports {clk scan_clk}]
+  }
+  report_insertion $build_dir/insertion.txt $transition
+}

@@ -7,8 +7,8 @@
 # in a 5 ns period, so any difference between their mean register arrivals
 # takes a gap under 1 ns. The top's group is its registers behind the clock
 # mux. An engine's is the arrival at its pin plus the engine's own mean
-# insertion behind that pin. The same target holds in func, where the top
-# and the engines exchange data on clk.
+# insertion behind that pin, read at the pin's transition. The same target
+# holds in func, where the top and the engines exchange data on clk.
 
 set corners    {SS FF}
 set insertion  [read_insertion $engine_insertion]
@@ -59,10 +59,7 @@ proc group_arrivals {} {
       dict set found $mode $corner top $mean
       dict set found $mode $corner top_spread [list $early $late $count]
       foreach lane {0 1 2 3} {
-        set pin [get_pins u_engine$lane/[dict get $engine_pin $mode]]
-        set at [arrival_at $pin [engine_clock $mode $lane] ${mode}_$corner]
-        dict set found $mode $corner engine$lane \
-          [expr {$at + [dict get $insertion [dict get $engine_pin $mode] $corner]}]
+        dict set found $mode $corner engine$lane [engine_group_arrival $mode $lane $corner]
       }
     }
   }
@@ -117,8 +114,8 @@ proc engine_checks {arrivals mode lanes} {
   set checks {}
   foreach lane $lanes {
     foreach corner $corners {
-      set target [expr {[dict get $arrivals $mode $corner top] - [dict get $insertion $pin $corner]}]
-      lappend checks [list [get_pins u_engine$lane/$pin] [engine_clock $mode $lane] ${mode}_$corner $target]
+      lappend checks [list [get_pins u_engine$lane/$pin] [engine_clock $mode $lane] ${mode}_$corner \
+                        [dict get $arrivals $mode $corner top] $insertion]
     }
   }
   return $checks
@@ -139,9 +136,9 @@ proc balance_groups {file same_footprint {passes 2}} {
 
 proc engine_group_arrival {mode lane corner} {
   global insertion engine_pin
-  set pin [dict get $engine_pin $mode]
-  return [expr {[arrival_at [get_pins u_engine$lane/$pin] [engine_clock $mode $lane] ${mode}_$corner] \
-                + [dict get $insertion $pin $corner]}]
+  set pin [get_pins u_engine$lane/[dict get $engine_pin $mode]]
+  return [expr {[arrival_at $pin [engine_clock $mode $lane] ${mode}_$corner] \
+                + [engine_insertion $insertion $pin ${mode}_$corner]}]
 }
 
 proc balance_pass {same_footprint pairs} {
@@ -212,6 +209,202 @@ proc balance_pass {same_footprint pairs} {
     dict set ::feed_targets $corner [expr {[arrival_at [mux_output] clk func_$corner] + $miss}]
     puts [format "Balance: engines miss the top by %.2f ps at %s on average" $miss $corner]
   }
+}
+
+# ---------------------------------------------------------------------------
+# Trim of the shift gaps
+# ---------------------------------------------------------------------------
+
+# The five shift edges stand 1 ns apart, so the gap from one group to the
+# next is 1 ns plus the difference of their mean arrivals, and a gap is
+# short by as much as the next group arrives before the one ahead of it.
+# Matching each engine to the top one path at a time left up to 1.4 ps
+# between neighbours, since a path's masters move it by different amounts
+# at SS and FF. The shift-only stages (the scan feed, and each engine's
+# scan clock path) set each group's arrival alone, so the trim lists for
+# each group the arrivals at SS and FF that its own changes give: one
+# stage to another master (with same_footprint, its other flavour only),
+# or two or three stages each to its other flavour. It then takes, for
+# each listed arrival as a common aim, the nearest change of every group,
+# then moves each group in turn to the change that widens the narrowest
+# gap most, and keeps the set that gives the widest narrowest gap at SS
+# and FF together. Aims more than drift ps from the top's mean arrival in func
+# are passed over, so that shift keeps the func target. The top's mean
+# moves with the clock mux's output, which only the scan feed changes
+# here.
+
+proc trim_groups {} {
+  set groups [dict create top [stages_named scan_feed]]
+  foreach lane {0 1 2 3} {
+    dict set groups engine$lane [stages_named engine_scan$lane]
+  }
+  return $groups
+}
+
+# A group's mean arrival at each corner, {SS FF}
+proc trim_point {group base} {
+  global corners
+  set point {}
+  foreach corner $corners {
+    if {$group eq "top"} {
+      lassign [dict get $base $corner] top_mean mux_arrival
+      lappend point [expr {$top_mean + [arrival_at [mux_output] scan_clk_top shift_$corner] - $mux_arrival}]
+    } else {
+      lappend point [engine_group_arrival shift [string index $group end] $corner]
+    }
+  }
+  return $point
+}
+
+# Every change that the trim may make to a group's stages, each a list of
+# {stage master}, the empty change first.
+proc trim_changes {stages same_footprint} {
+  set flips {}
+  set changes [list {}]
+  foreach inst $stages {
+    set current [[$inst getMaster] getName]
+    set flip [lsearch -all -inline -not -exact [stage_choices $inst 1] $current]
+    if {[llength $flip]} {
+      lappend flips [list $inst [lindex $flip 0]]
+    }
+    foreach master [stage_choices $inst $same_footprint 3] {
+      if {$master ne $current && $master ni $flip} {
+        lappend changes [list [list $inst $master]]
+      }
+    }
+  }
+  set count [llength $flips]
+  for {set one 0} {$one < $count} {incr one} {
+    lappend changes [list [lindex $flips $one]]
+    for {set two [expr {$one + 1}]} {$two < $count} {incr two} {
+      lappend changes [list [lindex $flips $one] [lindex $flips $two]]
+      for {set three [expr {$two + 1}]} {$three < $count} {incr three} {
+        lappend changes [list [lindex $flips $one] [lindex $flips $two] [lindex $flips $three]]
+      }
+    }
+  }
+  return $changes
+}
+
+proc apply_changes {changes} {
+  set undo {}
+  foreach change $changes {
+    lassign $change inst master
+    set undo [linsert $undo 0 [list $inst [[$inst getMaster] getName]]]
+    replace_cell [$inst getName] $master
+  }
+  return $undo
+}
+
+# The narrowest gap, ps, of five groups' points in the order of their edges
+proc narrowest_gap {points} {
+  set least 1e9
+  foreach corner {0 1} {
+    for {set index 0} {$index < 5} {incr index} {
+      set here [lindex $points $index $corner]
+      set next [lindex $points [expr {($index + 1) % 5}] $corner]
+      set least [expr {min($least, 1000.0 + $next - $here)}]
+    }
+  }
+  return $least
+}
+
+proc trim_gaps {goal {rounds 3} {same_footprint 1} {drift 5.0}} {
+  global corners
+  set target {}
+  foreach corner $corners {
+    set_mode func
+    lappend target [lindex [register_mean clk func_$corner] 0]
+  }
+  set_mode shift
+  set base [dict create]
+  foreach corner $corners {
+    set top_mean [lindex [register_mean scan_clk_top shift_$corner] 0]
+    dict set base $corner [list $top_mean [arrival_at [mux_output] scan_clk_top shift_$corner]]
+  }
+  puts [format "Trim: func target %.2f ps at SS, %.2f ps at FF" {*}$target]
+  set groups [trim_groups]
+  set order {top engine0 engine1 engine2 engine3}
+  set best [narrowest_gap [lmap group $order {trim_point $group $base}]]
+  puts [format "Trim: narrowest shift gap %.2f ps before" $best]
+  for {set round 0} {$round < $rounds && $best < $goal} {incr round} {
+    # Each group's changes and the points they give
+    set options [dict create]
+    foreach group $order {
+      set listed {}
+      foreach changes [trim_changes [dict get $groups $group] $same_footprint] {
+        set undo [apply_changes $changes]
+        lappend listed [list $changes [trim_point $group $base]]
+        apply_changes $undo
+      }
+      dict set options $group $listed
+    }
+    # Each listed point as the common aim
+    set chosen {}
+    set chosen_gap $best
+    foreach aim_group $order {
+      foreach aim [dict get $options $aim_group] {
+        lassign [lindex $aim 1] aim_ss aim_ff
+        if {abs($aim_ss - [lindex $target 0]) > $drift || abs($aim_ff - [lindex $target 1]) > $drift} {
+          continue
+        }
+        set picks {}
+        set points {}
+        foreach group $order {
+          set nearest {}
+          set distance 1e9
+          foreach option [dict get $options $group] {
+            lassign [lindex $option 1] ss ff
+            set off [expr {max(abs($ss - $aim_ss), abs($ff - $aim_ff))}]
+            if {$off < $distance} {
+              set distance $off
+              set nearest $option
+            }
+          }
+          lappend picks [lindex $nearest 0]
+          lappend points [lindex $nearest 1]
+        }
+        # Then each group in turn to the change that widens the narrowest
+        # gap most, the others held
+        set gap [narrowest_gap $points]
+        for {set pass 0} {$pass < 3} {incr pass} {
+          set widened 0
+          for {set index 0} {$index < 5} {incr index} {
+            foreach option [dict get $options [lindex $order $index]] {
+              set trial [lreplace $points $index $index [lindex $option 1]]
+              set trial_gap [narrowest_gap $trial]
+              if {$trial_gap > $gap + 0.005} {
+                set gap $trial_gap
+                set points $trial
+                lset picks $index [lindex $option 0]
+                set widened 1
+              }
+            }
+          }
+          if {!$widened} {
+            break
+          }
+        }
+        if {$gap > $chosen_gap + 0.02} {
+          set chosen_gap $gap
+          set chosen $picks
+        }
+      }
+    }
+    if {![llength $chosen]} {
+      break
+    }
+    foreach changes $chosen {
+      apply_changes $changes
+      foreach change $changes {
+        lassign $change inst master
+        puts [format "Trim: %s to %s" [$inst getName] $master]
+      }
+    }
+    set best [narrowest_gap [lmap group $order {trim_point $group $base}]]
+    puts [format "Trim: narrowest shift gap %.2f ps (%.2f ps foreseen)" $best $chosen_gap]
+  }
+  return $best
 }
 
 # The masters of the hand-built stages, and the changes since an earlier

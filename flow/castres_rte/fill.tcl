@@ -27,5 +27,10 @@ time_extracted 6_fill
 source flow/castres_rte/balance.tcl
 unset_dont_touch [lmap inst [path_stages] {$inst getName}]
 set before [stage_masters]
-balance_groups $build_dir/6_fill.arrivals.rpt 1 1
+balance_groups $build_dir/6_fill.balance.rpt 1 1
+
+# Flat timing reads the gaps within 0.1 ps of this session, and its check
+# rounds them to the reports' 1 ps: the trim aims 0.3 ps short of 1 ns.
+trim_gaps 999.7
+report_group_arrivals $build_dir/6_fill.arrivals.rpt
 write_stage_changes $before $build_dir/6_fill.swaps.txt

@@ -55,4 +55,6 @@ report_group_arrivals $build_dir/5_route.arrivals.rpt
 unset_dont_touch [lmap inst [path_stages] {$inst getName}]
 set before [stage_masters]
 balance_groups $build_dir/5_route.balance.rpt 0 2
+trim_gaps 999.8 3 0
+report_group_arrivals $build_dir/5_route.trim.rpt
 write_stage_changes $before $build_dir/5_route.changes.txt

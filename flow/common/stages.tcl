@@ -71,10 +71,16 @@ proc report_scene_timing {folder name} {
 # Register insertion delay of each clock port at each corner: the mean that
 # the top's tree must match, and the spread of the registers about it. Each
 # register counts midway between its early and late arrival, as the port
-# budgets take it; clock gates and the tables are left out.
-proc report_insertion {file} {
-  set out [open $file w]
-  puts $out [format "%-10s %-6s %-6s %9s %9s %9s %9s" clock mode corner mean_ps min_ps max_ps spread_ps]
+# budgets take it; clock gates and the tables are left out. Given a
+# transition, each row also names the clock pins' input transition it was
+# taken at, and rows are added to the file.
+proc report_insertion {file {transition ""}} {
+  set table [expr {$transition ne ""}]
+  set out [open $file [expr {$table ? "a" : "w"}]]
+  if {!$table || [tell $out] == 0} {
+    puts $out [string trimright [format "%-10s %-6s %-6s %9s %9s %9s %9s %13s" clock mode corner mean_ps min_ps max_ps spread_ps \
+                                   [expr {$table ? "transition_ps" : ""}]]]
+  }
   foreach {clock mode} {clk func scan_clk shift} {
     set_mode $mode
     dict for {scene pins} [::clock_arrival::sinks $clock] {
@@ -91,7 +97,11 @@ proc report_insertion {file} {
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set low  [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
-      puts $out [format "%-10s %-6s %-6s %9.1f %9.1f %9.1f %9.1f" $clock $mode [lindex [split $scene _] end] $mean $low $high [expr {$high - $low}]]
+      set row [format "%-10s %-6s %-6s %9.2f %9.1f %9.1f %9.1f" $clock $mode [lindex [split $scene _] end] $mean $low $high [expr {$high - $low}]]
+      if {$table} {
+        append row [format " %13.1f" $transition]
+      }
+      puts $out $row
     }
   }
   close $out

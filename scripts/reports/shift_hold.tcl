@@ -10,6 +10,7 @@
 #   flat    TOP_NETLIST, TOP_SPEF, BLOCK_NETLIST, BLOCK_SPEF, BLOCK_INSTANCES
 
 source flow/common/libraries.tcl
+source flow/common/arrivals.tcl
 
 set level   $::env(LEVEL)
 set corner  $::env(CORNER)
@@ -90,9 +91,6 @@ read_parasitics
 # Path listing
 # ---------------------------------------------------------------------------
 
-proc picoseconds {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
 
 proc clock_name {clock} {
   if {$clock eq "" || $clock eq "NULL"} {
@@ -206,20 +204,13 @@ foreach port $scan_outputs {
 # Each register clock pin counts midway between its early and late arrival,
 # on the edge that clocks it (falling for DFFL and SDFL). Clock gates are
 # no sinks. An engine read by its view shows only its clock pin, so its
-# own mean insertion is added there.
-set block_insertion 0.0
+# own mean insertion, read from the engine's table at the pin's transition,
+# is added there.
 if {$level eq "top"} {
-  set stream [open $::env(INSERTION)]
-  foreach line [split [read $stream] "\n"] {
-    if {[lindex $line 0] eq "scan_clk" && [lindex $line 1] eq "shift" && [lindex $line 2] eq $corner} {
-      set block_insertion [lindex $line 3]
-    }
-  }
-  close $stream
-  if {$block_insertion == 0.0} {
-    error "no scan_clk shift insertion at $corner in $::env(INSERTION)"
-  }
+  source flow/castres_rte/clock_paths.tcl
+  set insertion [read_insertion $::env(INSERTION)]
 }
+set block_insertions {}
 
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -233,7 +224,6 @@ if {$level eq "top"} {
   }
 }
 
-set arrival_line {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)}
 set latencies [dict create]
 foreach pin [dict values $sinks] {
   set cell [get_property [get_property $pin instance] ref_name]
@@ -247,29 +237,15 @@ foreach pin [dict values $sinks] {
   } else {
     set kind flop
   }
-  set falling [regexp {^(DFFL|SDFL)} $cell]
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
-  foreach line [split $text "\n"] {
-    if {![regexp $arrival_line [string trim $line] -> clock mark rise_early rise_late fall_early fall_late]} {
-      continue
-    }
+  foreach entry [pin_arrivals $pin] {
+    lassign $entry clock edge_time arrival
     if {$clock ni $groups} {
       continue
     }
-    if {$falling} {
-      set early $fall_early
-      set late  $fall_late
-    } else {
-      set early $rise_early
-      set late  $rise_late
-    }
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-      continue
-    }
-    set waveform [[lindex [get_clocks $clock] 0] waveform]
-    set edge_time [picoseconds [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]]
-    set latency [expr {($early + $late) / 2.0 - $edge_time}]
+    set latency [expr {$arrival - $edge_time}]
     if {$kind eq "block"} {
+      set block_insertion [engine_insertion $insertion $pin "" $corner]
+      lappend block_insertions $block_insertion
       set latency [expr {$latency + $block_insertion}]
     }
     dict lappend latencies $clock $kind $latency
@@ -367,7 +343,8 @@ foreach line $results {
 ruled_title $report "Clock arrival of each group"
 puts $report "Latency is the arrival at the register clock pins less the clock edge, ps."
 if {$level eq "top"} {
-  puts $report [format "An engine's clock pin counts with its mean register insertion of %.1f ps." $block_insertion]
+  puts $report [format "An engine's clock pin counts with its mean register insertion at the pin's transition, %.1f to %.1f ps." \
+                  [tcl::mathfunc::min {*}$block_insertions] [tcl::mathfunc::max {*}$block_insertions]]
 }
 puts $report ""
 puts $report [format "%-18s %-6s %7s %8s %8s %8s %10s %8s" group kind pins mean_ps min_ps max_ps switch_ps gap_ps]

@@ -6,6 +6,7 @@
 # BLOCK_NETLIST, BLOCK_SPEF, BLOCK_INSTANCES, MACROS, REPORT, ARRIVALS.
 
 source flow/common/libraries.tcl
+source flow/common/arrivals.tcl
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
@@ -60,9 +61,6 @@ read_parasitics
 # ---------------------------------------------------------------------------
 
 # The timer's own figures are in seconds.
-proc picoseconds {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
 set setup [picoseconds [sta::worst_slack_cmd max]]
 set hold  [picoseconds [sta::worst_slack_cmd min]]
 
@@ -94,14 +92,10 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # Register clock arrivals
 # ---------------------------------------------------------------------------
 
-# One line for each register clock pin and clock edge that reaches it,
-# midway between early and late. A pin is read on the transition that
-# clocks it (falling for DFFL and SDFL), from whichever edge makes it, so a
-# flop behind an inverter counts from its own edge. Clock gates are no
-# sinks.
+# One line for each register clock pin and clock edge that reaches it
+# (pin_arrivals). Clock gates are no sinks.
 set arrivals [open $::env(ARRIVALS) w]
 puts $arrivals "clock\tlevel\tkind\tedge_ps\tarrival_ps\tpin"
-set arrival_line {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)}
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_property $pin instance] ref_name]
   if {[string match ICG* $cell]} {
@@ -115,27 +109,9 @@ foreach pin [all_registers -clock_pins] {
     }
   }
   set kind [expr {[string match *fake* $cell] ? "macro" : "flop"}]
-  set falling [regexp {^(DFFL|SDFL)} $cell]
-
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
-  foreach line [split $text "\n"] {
-    if {![regexp $arrival_line [string trim $line] -> clock mark rise_early rise_late fall_early fall_late]} {
-      continue
-    }
-    if {$falling} {
-      set early $fall_early
-      set late  $fall_late
-    } else {
-      set early $rise_early
-      set late  $rise_late
-    }
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-      continue
-    }
-    set waveform [[lindex [get_clocks $clock] 0] waveform]
-    set edge_time [picoseconds [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]]
-    puts $arrivals [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $clock $level $kind \
-      $edge_time [expr {($early + $late) / 2.0}] $name]
+  foreach entry [pin_arrivals $pin] {
+    lassign $entry clock edge_time arrival
+    puts $arrivals [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $clock $level $kind $edge_time $arrival $name]
   }
 }
 close $arrivals
