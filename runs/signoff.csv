@@ -40,7 +40,7 @@ castres_rte-func,bench_pass_cycles,9373
 castres_rte-func,bench_shift_end_ns,6077
 castres_rte-func,bench_shift_full_ns,5077
 castres_rte-func,bench_window_samples,32
-castres_rte-func,cell_area_um2,2541.34
+castres_rte-func,cell_area_um2,2426.78
 castres_rte-func,core_area_um2,60251.8
 castres_rte-func,die_area_um2,61380
 castres_rte-func,excepted_endpoints,2532
@@ -49,17 +49,17 @@ castres_rte-func,hold_slack_ns,0.002843
 castres_rte-func,latency_over_window,9
 castres_rte-func,max_delays_ns,24
 castres_rte-func,period_ns,1
-castres_rte-func,power_mw,120.483
+castres_rte-func,power_mw,119.928
 castres_rte-func,setup_slack_ns,0.090065
 castres_rte-func,synth_cells,10959
 castres_rte-func,timed_endpoints,24941
-castres_rte-func,wire_length_um,148738
+castres_rte-func,wire_length_um,145453
 castres_rte-shift,bench_latency_cycles,41
 castres_rte-shift,bench_pass_cycles,9373
 castres_rte-shift,bench_shift_end_ns,6077
 castres_rte-shift,bench_shift_full_ns,5077
 castres_rte-shift,bench_window_samples,32
-castres_rte-shift,cell_area_um2,2541.34
+castres_rte-shift,cell_area_um2,2426.78
 castres_rte-shift,core_area_um2,60251.8
 castres_rte-shift,die_area_um2,61380
 castres_rte-shift,excepted_endpoints,2532
@@ -68,8 +68,8 @@ castres_rte-shift,hold_slack_ns,0.002843
 castres_rte-shift,latency_over_window,9
 castres_rte-shift,max_delays_ns,24
 castres_rte-shift,period_ns,1
-castres_rte-shift,power_mw,36.8177
+castres_rte-shift,power_mw,36.5796
 castres_rte-shift,setup_slack_ns,0.090065
 castres_rte-shift,synth_cells,10959
 castres_rte-shift,timed_endpoints,24941
-castres_rte-shift,wire_length_um,148738
+castres_rte-shift,wire_length_um,145453
