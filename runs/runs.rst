@@ -169,6 +169,51 @@ the stage does not give.
      - 0
      - 61,380 um² die, 74.2%
 
+   * - closure build D0 (top flow)
+     - top
+     - routed, filled, GDS; flat timing
+     - +76.0 (flat +44.4)
+     - 0
+     - +9.2 (FF; flat +2.6)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
+   * - closure build D (top flow)
+     - top
+     - routed, filled, GDS; flat timing
+     - +75.9 (flat +44.4)
+     - 0
+     - +9.2 (FF; flat +2.7)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
+   * - closure build E (top flow)
+     - top
+     - routed, filled, GDS; flat timing
+     - +74.9 (flat +44.4)
+     - 0
+     - +9.0 (FF; flat +9.0)
+     - 0
+     - 0
+     - 61,380 um² die, 74%
+   * - release_1_1 (engine runs)
+     - engine
+     - make signoff, whole runs, func and shift
+     - +50.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 54.4%
+   * - release_1_1 (top runs)
+     - top
+     - make signoff, whole runs, func and shift
+     - +82.9
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - 61,380 um² die, 74.0%
 
 2 Records
 =========
@@ -176,10 +221,12 @@ the stage does not give.
 Each run above has a short record beside this file: window_sizing.rst,
 engine_place.rst, engine_route.rst, top_place.rst, top_route.rst,
 power_grid.rst, first_pass.rst, rtl_freeze.rst, closure.rst (builds A to
-C) and release_1_0.rst. The sign-off runs' console lines of release 1.0
-are in signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
+C), release_1_0.rst and release_1_1.rst (builds D0, D and E, and the run of
+release 1.1). The sign-off runs' console lines of release 1.1 are in
+signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their
-figures in signoff.csv (written by the sign-off command's ``--record``), and the project's own checks in own_checks.txt. The table's
+figures in signoff.csv (written by the sign-off command's ``--record``),
+and the project's own checks in own_checks.txt. The table's
 first column names them. The console lines of earlier whole runs were
 replaced by those of later ones and stay in the history of the
 repository.
