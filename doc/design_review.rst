@@ -93,9 +93,10 @@ workloads, and the project's own checks on the final layouts.
        and func. The gaps are measured mean to mean and a shortfall is
        recorded with its figure.
      - Shift-gap script at SS and FF on the routed design
-     - open: 0.9883 ns at SS and 0.9944 ns at FF on flat timing of the
-       final layouts; the flow balances the groups to 0.8 ps of each other,
-       and flat timing puts the engines 11.5 ps earlier
+     - met at the reports' 1 ps in release 1.1: narrowest 0.9996 ns at
+       SS and 0.9998 ns at FF on flat timing of the final layouts; the
+       flow reads each engine's insertion at its pin's transition and trims
+       the shift-only stages (first pass: 0.9883 ns and 0.9944 ns)
    * - R8
      - A payload LLR field of ``5'b10000`` restarted a packet, and a cut
        packet was taken as complete, so a sample could be written into a

@@ -20,12 +20,13 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block is not signed off (section 10). Its figures come from release
-1.0: one ``make signoff`` from a clean checkout of commit ``8d09b14``, which
+The block is signed off (section 10). Its figures come from release 1.1:
+one ``make signoff`` from a clean checkout of commit ``55a6c43``, which
 built both levels to GDS and ran the sign-off command on each level in both
-workloads and the project's own checks on the final layouts. The hand-off
-views, IR maps, shift hold reports and instance counts were made from the
-same layouts. The run is recorded in the project's run records.
+workloads (SIGNOFF PASS in all four) and the project's own checks on the
+final layouts. The hand-off views, IR maps, shift hold reports and instance
+counts were made from the same layouts. The run is recorded in the
+project's run records.
 
 2 Placement
 ===========
@@ -109,11 +110,11 @@ a BUFx2 driver, and every output into 5 fF apart from the east lanes.
 
 Every budget is counted from the mean arrival of the clock at the block's
 registers, not from the clock pin. In the final layout the registers of
-every group are clocked about 457 ps after the ``clk`` pin at SS and
-247 ps at FF (the top flow's arrival report at its final stage). The
-chip's clock tree should therefore reach the block's ``clk`` pin about
-that much ahead of the front end's and the decoder's registers, or their
-paths lose the difference from their share.
+every group are clocked about 456 ps after the ``clk`` pin at SS and
+246 ps at FF (the top flow's arrival report at its final stage, release
+1.1). The chip's clock tree should therefore reach the block's ``clk`` pin
+about that much ahead of the front end's and the decoder's registers, or
+their paths lose the difference from their share.
 
 3 Supply
 ========
@@ -194,18 +195,18 @@ every figure here is an estimate.
      - Top, bumps to engine pins (VDD, VSS)
      - Engine, pins to cells (VDD, VSS)
    * - func
-     - 120.0 mW
+     - 119.9 mW
      - 171 mA
      - 1.26% (8.81 mV at ``u_engine3``), 1.19%
      - 0.32%, 0.35% (2.42 mV)
    * - shift
-     - 36.8 mW
-     - 53 mA
-     - 0.40%, 0.43% (2.98 mV)
+     - 36.6 mW
+     - 52 mA
+     - 0.39%, 0.39% (2.74 mV)
      - 0.07%, 0.07%
 
 Power and the top's drops come from the top's sign-off runs of release
-1.0, the engine's drops from the engine's runs. The current is the power
+1.1, the engine's drops from the engine's runs. The current is the power
 over 0.70 V. The limit is 3% per rail at 1.25 times each workload's power,
 which is 2.4% at the simulated power, shared as 2.0% for the top and 0.4%
 for the engine. The two
@@ -528,17 +529,18 @@ every SRAM figure in the views is an estimate.
 9 Sizes
 =======
 
-The placed block holds 104,045 instances without taps, tie cells and
+The placed block holds 102,482 instances without taps, tie cells and
 fill, against the planned 109,000 (specification, section 13.8). Each
-engine holds 21,123, the top's own logic 19,541, and the 12 SRAM macros
+engine holds 21,123, the top's own logic 17,978, and the 12 SRAM macros
 count once each. ``make sizes`` writes the full table with the synthesized
 counts beside them.
 
 10 Open items
 =============
 
-The block is not signed off. The open items of release 1.0 are listed
-below with their figures.
+Release 1.1 is signed off: both levels gave SIGNOFF PASS in the
+functional and the shift workload, and nothing is pending. What passes
+with the least room is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -548,23 +550,18 @@ below with their figures.
      - Figure
      - Effect on integration
    * - Shift gaps
-     - 0.9989 ns at SS and 0.9975 ns at FF, against at least 1 ns, on flat
-       timing of the final layouts (own checks). The engines arrive with
-       the top to within 0.3 ps on average and within 1.7 ps of each
-       other. Five gaps fill the 5 ns period, so every gap reaches 1 ns
-       only with all five groups equal to the picosecond.
+     - 0.9996 ns at SS and 0.9998 ns at FF, 1.000 ns at the reports' 1 ps,
+       on flat timing of the final layouts (own checks). Five gaps fill the
+       5 ns period, so every gap reaches 1 ns only with all five groups
+       equal; they are equal to within 0.7 ps.
      - Skew between the chip's paths to one instance's scan clock pins
        adds to the shortfall one for one (section 4).
-   * - Hold buffers of the top
-     - 8.73% of the top's own cell area (limit under 8%), 2.38% over the
-       block, from a hold repair raised to 25 ps for flat timing at the
-       west inputs.
-     - None.
-   * - Engine gate-level run
-     - The engine's sign-off runs failed the gate-level check on one
-       testbench run, whose check of ``scan_out`` in test mode was wrong.
-       The corrected testbench passes the check on the same layout; a
-       whole run is still due.
-     - None on the views.
+   * - Hold at the chain inputs
+     - +1.4 ps at FF (``scan_in[24]``) in the sign-off runs, +2.7 ps in flat
+       timing, against the 2 ns chain budget counted from the register
+       nearest the mean arrival of ``scan_clk_top``.
+     - The tester holds each chain input until the block's mean scan clock
+       arrival, as the chain budget states (section 2); the block keeps
+       1.4 ps beyond that.
 
-Figures of the layout in sections 2 to 4, 9 and 10 come from release 1.0.
+Figures of the layout in sections 2, 3, 9 and 10 come from release 1.1.
