@@ -28,9 +28,10 @@ two errors in the figure that the top balanced to:
   SS.
 - With the transition taken into account, every engine still read 0.6 to
   0.7 ps later at SS in the flow than in flat timing (0.0 to 0.2 ps at FF),
-  the same at all four pins. The view's pin capacitance is the top of its
-  range (2.37 fF against 1.79 fF), so the top's last stage sees more load
-  than the engine's wire and buffer give in flat timing.
+  the same at all four pins. The cause was not traced; a likely one is the
+  view's pin capacitance, the top of its range (2.37 fF against 1.79 fF),
+  which would load the top's last stage more than the engine's wire and
+  buffer do in flat timing.
 
 The engine's insertion session now writes a table over input transitions
 of 4 to 32 ps; the top reads it at each pin's early and late transition

@@ -204,10 +204,10 @@ proc rising_slews {pin {scene ""}} {
 # What flat timing reads behind an engine's clock pin less what the engine's
 # view and table give here, in ps. Flat timing of the release 1.0 layouts
 # (commit 8d09b14) put all four engines 0.6 to 0.7 ps earlier at SS than
-# this table at each pin's transition did, and 0.0 to 0.2 ps at FF; the
-# view's pin capacitance (2.37 fF at its top of the range 1.79 to 2.37)
-# loads the top's last stage more than the engine's own wire and buffer
-# do in flat timing.
+# this table at each pin's transition did, and 0.0 to 0.2 ps at FF. The
+# cause was not traced; a likely one is the view's pin capacitance (2.37 fF,
+# the top of its range of 1.79 to 2.37), which would load the top's last
+# stage more than the engine's own wire and buffer do in flat timing.
 set engine_correlation {SS -0.65 FF -0.10}
 
 # The engine's insertion behind one of its clock pins in a scene. The
