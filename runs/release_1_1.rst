@@ -58,7 +58,7 @@ budgets' reference register: ``at_mean_arrival`` takes the register
 nearest the mean clock arrival. The layout steps time SS and FF in one
 session and take the register nearest the mean at both; sign-off and flat
 timing take one corner a session and the register nearest the mean at
-that corner. At FF the latter's early arrival stood 14 ps earlier for the
+that corner (flat timing among the engines' registers too). At FF the latter's early arrival stood 14 ps earlier for the
 west inputs (229.1 ps against 243.2 ps) and 16.7 ps earlier for the chain
 inputs (226.8 ps against 243.5 ps). The margin is back to 10 ps, and the
 clock and route steps time the west inputs' hold 16 ps harder (a flag that
@@ -68,9 +68,10 @@ clock and route steps time the west inputs' hold 16 ps harder (a flag that
 ---------------------------
 
 The top's mutant check alone with ``-j 1`` (``signoff run --only mutants
--j 1``, 08:36 to 09:56 UTC on the frozen RTL, 4,751 s): the proof of differences that no output uses
-peaked at 22.4 GB and took 688 s, the proof of equivalence at 22.7 GB and
-793 s; run one after the other both finished, mutant 13 was set aside and
+-j 1``, 08:36 to 09:56 UTC on the frozen RTL, 4,751 s): the proof of
+differences that no output uses peaked at 22.4 GB and took 688 s, the
+proof of equivalence at 22.7 GB and 793 s; run one after the other both
+finished, mutant 13 was set aside and
 the score was 26 of 30 (17 of 20 in control), PASS. With the default
 parallelism the two run side by side, 45 GB together, and on this machine
 (47 GB, no swap) the kernel ended one of them in both release 1.0 runs.
