@@ -68,7 +68,8 @@ clock and route steps time the west inputs' hold 16 ps harder (a flag that
 ---------------------------
 
 The top's mutant check alone with ``-j 1`` (``signoff run --only mutants
--j 1``, 08:36 to 09:56 UTC on the frozen RTL, 4,751 s): the proof of
+-j 1``, 08:36 to 09:56 UTC on the frozen RTL, 4,751 s; a layout run of
+the top, 2 to 5 GB, shared the machine from 08:50): the proof of
 differences that no output uses peaked at 22.4 GB and took 688 s, the
 proof of equivalence at 22.7 GB and 793 s; run one after the other both
 finished, mutant 13 was set aside and
