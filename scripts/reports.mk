@@ -124,7 +124,7 @@ hold_files_flat = $(HOLD_EXPORT)/$(TOP).v $(HOLD_EXPORT)/$(TOP).spef \
 hold_constraints = $(HOLD_SDC_$(1)) $(wildcard $(addprefix $(dir $(HOLD_SDC_$(1))),common.sdc scan.sdc))
 hold_inputs = $(call hold_files_$(1),$(2)) $(call hold_constraints,$(1)) \
               /opt/signoff/sdc.tcl flow/common/libraries.tcl flow/common/arrivals.tcl \
-              flow/castres_rte/clock_paths.tcl scripts/reports/shift_hold.tcl
+              flow/castres_rte/engine_insertion.tcl scripts/reports/shift_hold.tcl
 
 # $(call hold_session,level,corner,constraints,report)
 hold_session = LEVEL=$(1) CORNER=$(2) SDC=$(3) SHIFT_CLOCKS="$(HOLD_CLOCKS_$(1))" STAGGER=$(HOLD_STAGGER) \

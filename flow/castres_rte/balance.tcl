@@ -228,10 +228,10 @@ proc balance_pass {same_footprint pairs} {
 # each listed arrival as a common aim, the nearest change of every group,
 # then moves each group in turn to the change that widens the narrowest
 # gap most, and keeps the set that gives the widest narrowest gap at SS
-# and FF together. Aims more than drift ps from the top's mean arrival in func
-# are passed over, so that shift keeps the func target. The top's mean
-# moves with the clock mux's output, which only the scan feed changes
-# here.
+# and FF together. Aims more than drift ps from the top's mean arrival in
+# func are passed over, so that shift keeps the func target. The top's
+# mean moves with the clock mux's output, which only the scan feed
+# changes here.
 
 proc trim_groups {} {
   set groups [dict create top [stages_named scan_feed]]

@@ -6,7 +6,7 @@
 TOP_FLOW    := flow/$(TOP)
 TOP_SDC     := $(filter-out %/view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc))
 TOP_SETUP   := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)
-TOP_CLOCK   := $(TOP_FLOW)/clock_paths.tcl $(TOP_FLOW)/balance.tcl
+TOP_CLOCK   := $(TOP_FLOW)/clock_paths.tcl $(TOP_FLOW)/engine_insertion.tcl $(TOP_FLOW)/balance.tcl
 TOP_STAMPS  := $(TOP_BUILD)/stamps
 
 ENGINE_LEF   := $(ENGINE_BUILD)/views/$(ENGINE).lef
@@ -45,7 +45,7 @@ $(TOP_STAMPS)/2_scan.sum:      $(TOP_BUILD)/2_power.odb $(TOP_SETUP) $(TOP_FLOW)
 $(TOP_STAMPS)/3_place.sum:     $(TOP_BUILD)/2_scan.odb $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) \
                                $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/channels.tcl
 $(TOP_STAMPS)/4_cts.sum:       $(TOP_BUILD)/3_place.odb $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) \
-                               $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_paths.tcl
+                               $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_paths.tcl $(TOP_FLOW)/engine_insertion.tcl
 $(TOP_STAMPS)/4_clock.sum:     $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) \
                                $(ENGINE_INSERTION) $(TOP_CLOCK) $(TOP_FLOW)/clock.tcl
 $(TOP_STAMPS)/5_route.sum:     $(TOP_BUILD)/4_clock.odb $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) \

@@ -207,7 +207,7 @@ foreach port $scan_outputs {
 # own mean insertion, read from the engine's table at the pin's transition,
 # is added there.
 if {$level eq "top"} {
-  source flow/castres_rte/clock_paths.tcl
+  source flow/castres_rte/engine_insertion.tcl
   set insertion [read_insertion $::env(INSERTION)]
 }
 set block_insertions {}
