@@ -221,8 +221,9 @@ the stage does not give.
 Each run above has a short record beside this file: window_sizing.rst,
 engine_place.rst, engine_route.rst, top_place.rst, top_route.rst,
 power_grid.rst, first_pass.rst, rtl_freeze.rst, closure.rst (builds A to
-C), release_1_0.rst and release_1_1.rst (builds D0, D and E, and the run of
-release 1.1). The sign-off runs' console lines of release 1.1 are in
+C), release_1_0.rst and release_1_1.rst (builds D0, D and E, the top's
+mutant check run alone with ``-j 1``, the ``--record`` runs on build D, and
+the run of release 1.1). The sign-off runs' console lines of release 1.1 are in
 signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their
 figures in signoff.csv (written by the sign-off command's ``--record``),
