@@ -38,24 +38,12 @@ source /opt/signoff/sdc.tcl
 # The front end abuts on the west, the decoder sits across a channel east.
 # Their budgets hold in the functional modes. In the scan modes the lanes
 # carry test data, which the tester neither sends nor reads on the lane
-# clock, so they are bounded by 40% of the scan period alone.
-#
-# The budgets count from the register nearest the mean clock arrival. The
-# layout's steps time SS and FF in one session and take the register
-# nearest the mean at both; sign-off and flat timing take one corner a
-# session and the register nearest the mean at that corner, whose early
-# arrival at FF stood 14 ps earlier for the west inputs. The layout's
-# repair steps therefore set ::castres_port_hold_allowance, which times
-# the west inputs' hold that much harder; sign-off and flat timing leave
-# it unset.
+# clock, so they are bounded by 40% of the scan period alone. The budgets
+# count from the register nearest the mean clock arrival at the corner timed.
 if {$lane_clock eq "clk"} {
-  set west_hold 0
-  if {[info exists ::castres_port_hold_allowance]} {
-    set west_hold [expr {-$::castres_port_hold_allowance}]
-  }
   set outside [at_mean_arrival $lane_clock]
   set_input_delay  {*}$outside -max 400 [get_ports west_*]
-  set_input_delay  {*}$outside -min $west_hold [get_ports west_*]
+  set_input_delay  {*}$outside -min 0   [get_ports west_*]
   set_output_delay {*}$outside -max 500 [get_ports east_*]
   set_output_delay {*}$outside -min 0   [get_ports east_*]
 } else {

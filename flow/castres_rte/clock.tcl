@@ -9,7 +9,6 @@ source flow/castres_rte/clock_paths.tcl
 
 # Port budgets count from the mean clock arrival once the tree stands.
 set ::clock_tree_built 1
-set ::castres_port_hold_allowance $port_hold_allowance
 load_top_scenes 4_cts {SS FF}
 estimate_parasitics -placement
 

@@ -7,7 +7,6 @@ source flow/common/stages.tcl
 source flow/castres_rte/setup.tcl
 
 set ::clock_tree_built 1
-set ::castres_port_hold_allowance $port_hold_allowance
 load_top_scenes 4_clock {SS FF}
 
 # ---------------------------------------------------------------------------

@@ -50,8 +50,8 @@ $(TOP_STAMPS)/4_clock.sum:     $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) $(
                                $(ENGINE_INSERTION) $(TOP_CLOCK) $(TOP_FLOW)/clock.tcl
 $(TOP_STAMPS)/5_route.sum:     $(TOP_BUILD)/4_clock.odb $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) \
                                $(ENGINE_INSERTION) $(TOP_CLOCK) $(TOP_FLOW)/route.tcl
-$(TOP_STAMPS)/6_eco.sum:       $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.changes.txt \
-                               $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) $(TOP_CLOCK) $(TOP_FLOW)/eco.tcl
+$(TOP_STAMPS)/6_eco.sum:       $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.changes.txt $(TOP_BUILD)/5_route.spef \
+                               $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) $(TOP_CLOCK) $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/eco.tcl
 $(TOP_STAMPS)/6_fill.sum:      $(TOP_BUILD)/6_eco.odb $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) \
                                $(ENGINE_INSERTION) $(TOP_CLOCK) $(TOP_FLOW)/fill.tcl
 $(TOP_STAMPS)/6_final.sum:     $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.swaps.txt \
@@ -101,11 +101,12 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/4_cts.sum
 $(TOP_BUILD)/4_clock.odb: $(TOP_STAMPS)/4_clock.sum
 	$(call layout,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/4_clock.log)
 
-# Routing also tunes the hand-built clock stages on the extracted wires,
-# and the eco stage routes the changed ones again.
+# Routing also tunes the hand-built clock stages on the extracted wires and
+# writes their parasitics. The eco stage routes the changed stages again and
+# repairs hold at FF alone.
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/5_route.sum
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/5_route.log)
-$(TOP_BUILD)/5_route.changes.txt: $(TOP_BUILD)/5_route.odb ;
+$(TOP_BUILD)/5_route.changes.txt $(TOP_BUILD)/5_route.spef: $(TOP_BUILD)/5_route.odb ;
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_STAMPS)/6_eco.sum
 	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_eco.log)

@@ -152,15 +152,13 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set setup_margin      30
 set hold_margin       10
 
-# The port budgets count from a register nearest the mean clock arrival.
-# This flow takes the one nearest the mean at SS and FF together, sign-off
-# and flat timing the one nearest it at each corner alone, whose early
-# arrival at FF stood 14 to 17 ps earlier: a west input met by 9 ps here
-# missed by 7 ps in flat timing. A hold margin of 25 ps everywhere mended
-# it but buffered every path under 25 ps (8.7% of the top's cell area in
-# hold buffers). The repair steps time the west inputs alone that much
-# harder (common.sdc reads the allowance).
-set port_hold_allowance 16
+# The port budgets count from the register nearest the mean clock arrival,
+# which depends on the corners that a session loads: the one nearest the
+# mean at SS and FF together here, the one nearest it at each corner alone
+# in sign-off and flat timing, whose early arrival at FF stood 14 to 17 ps
+# earlier. The route stage therefore ends with a hold repair in a session
+# that loads FF alone (hold.tcl), where the budgets count from the register
+# that sign-off takes at FF.
 
 # ---------------------------------------------------------------------------
 # Shared steps
@@ -211,7 +209,13 @@ proc load_top_stage {name} {
 # are held by case analysis in some modes and switch in others.
 set modes {func shift capture mbist}
 
-proc load_top_scenes {name corners} {
+#
+# The port budgets take their reference register when the constraints are
+# read. A script given as wires runs before that, once the stage is loaded
+# and the wires are set, so that it can give the timer the routed wires
+# first, as sign-off has them; the caller estimates them again for the
+# scenes afterwards.
+proc load_top_scenes {name corners {wires ""}} {
   global flavours buffer_master engine_views engine_master build_dir modes
   read_physical_views $flavours $buffer_master
   read_lef $engine_views/$engine_master.lef
@@ -225,6 +229,11 @@ proc load_top_scenes {name corners} {
     dict set libraries $corner $files
   }
   load_stage $build_dir $name
+  if {$wires ne ""} {
+    set_top_wires
+    set_top_layers
+    uplevel 1 $wires
+  }
   foreach mode $modes {
     read_sdc -mode $mode constraints/castres_rte/$mode.sdc
   }
@@ -368,6 +377,22 @@ proc macros_by_lane {master_name} {
     error "expected $master_name in lanes 0 to 3, found [dict keys $found]"
   }
   return $found
+}
+
+# The worst hold path at each data port in each scene, worst first
+proc report_port_hold {file} {
+  set rows {}
+  foreach scene [sta::scenes] {
+    foreach row [port_hold_paths [$scene name]] {
+      lappend rows [linsert $row 1 [$scene name]]
+    }
+  }
+  set out [open $file w]
+  puts $out [format "%9s  %-10s %-20s %s" slack_ps scene port other_end]
+  foreach row [lsort -real -index 0 $rows] {
+    puts $out [format "%9.1f  %-10s %-20s %s" {*}$row]
+  }
+  close $out
 }
 
 # Worst and total negative slack of each scene, setup and hold, in ps
