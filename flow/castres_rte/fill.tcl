@@ -22,12 +22,14 @@ save_stage $build_dir 6_fill
 
 # The eco stage left each group within a ps or two. A hand-built stage may
 # still change its flavour, which keeps its footprint and wires, so the
-# final stage applies the swaps found here to the saved database.
+# final stage applies the swaps found here to the saved database. The trim
+# alone tunes all groups together; a per-path balance ahead of it changed
+# nothing that the trim did not.
 time_extracted 6_fill
 source flow/castres_rte/balance.tcl
 unset_dont_touch [lmap inst [path_stages] {$inst getName}]
 set before [stage_masters]
-balance_groups $build_dir/6_fill.balance.rpt 1 1
+report_group_arrivals $build_dir/6_fill.before.rpt
 
 # Flat timing reads the gaps within 0.1 ps of this session, and its check
 # rounds them to the reports' 1 ps: the trim aims 0.3 ps short of 1 ns.
