@@ -5,14 +5,14 @@
 REPORTS        := build/reports
 REPORT_THREADS ?= 2
 
-.PHONY: ir-maps shift-hold reports-negative reports-force
+.PHONY: ir-maps shift-hold port-hold reports-negative reports-force
 
 reports-force:
 
 # Stamps stay between runs, so that an unchanged input reruns nothing.
-.PRECIOUS: $(REPORTS)/stamps/ir_%.sum $(REPORTS)/stamps/hold_%.sum
+.PRECIOUS: $(REPORTS)/stamps/ir_%.sum $(REPORTS)/stamps/hold_%.sum $(REPORTS)/stamps/ports_%.sum
 
-$(REPORTS)/ir $(REPORTS)/shift_hold/excerpts $(REPORTS)/negative:
+$(REPORTS)/ir $(REPORTS)/shift_hold/excerpts $(REPORTS)/port_hold $(REPORTS)/negative:
 	mkdir -p $@
 
 # $(call report_stamp,stamp,inputs): rewritten only when a checksum changes
@@ -151,6 +151,51 @@ $(HOLD)/%.rpt: $(REPORTS)/stamps/hold_%.sum | $(HOLD)/excerpts
 
 $(HOLD)/excerpts/%.txt: $(HOLD)/%.rpt scripts/reports/hold_excerpt.py | $(HOLD)/excerpts
 	python3 -B scripts/reports/hold_excerpt.py $< --target shift-hold > $@.tmp
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Port hold
+# ---------------------------------------------------------------------------
+
+# The worst hold path at each data port of the top, in every mode: the top
+# with the engines by their views (as sign-off times it) from its final
+# database, one session a mode and corner, and flat from the tables that
+# the flat timing check writes. The summary lists the ten worst of each.
+PORT_HOLD         := $(REPORTS)/port_hold
+PORT_HOLD_MODES   ?= func shift capture mbist
+PORT_HOLD_RUNS    := $(foreach mode,$(PORT_HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(mode)_$(corner)))
+PORT_HOLD_FLAT    ?= build/signoff_own/timing
+
+port_mode   = $(word 1,$(subst _, ,$(1)))
+port_corner = $(word 2,$(subst _, ,$(1)))
+port_inputs = $(HOLD_TOP_ODB) $(HOLD_TOP_SPEF) $(HOLD_ENGINE_LEF) $(HOLD_ENGINE_VIEWS)/$(ENGINE)_$(2).lib \
+              constraints/$(TOP)/$(1).sdc $(wildcard constraints/$(TOP)/common.sdc constraints/$(TOP)/scan.sdc) \
+              /opt/signoff/sdc.tcl flow/common/libraries.tcl flow/castres_rte/port_hold.tcl scripts/reports/port_hold.tcl
+
+port-hold: $(PORT_HOLD)/summary.txt
+	@cat $<
+
+$(REPORTS)/stamps/ports_%.sum: reports-force
+	$(call report_stamp,$@,$(call port_inputs,$(call port_mode,$*),$(call port_corner,$*)))
+
+$(PORT_HOLD)/top_%.tsv: THREADS = $(REPORT_THREADS)
+$(PORT_HOLD)/top_%.tsv: $(REPORTS)/stamps/ports_%.sum | $(PORT_HOLD)
+	MODE=$(call port_mode,$*) CORNER=$(call port_corner,$*) SDC=constraints/$(TOP)/$(call port_mode,$*).sdc \
+	  ODB=$(HOLD_TOP_ODB) SPEF=$(HOLD_TOP_SPEF) BLOCK_LEF=$(HOLD_ENGINE_LEF) \
+	  BLOCK_LIB=$(HOLD_ENGINE_VIEWS)/$(ENGINE)_$(call port_corner,$*).lib OUTPUT=$@.tmp \
+	  timeout $(HOLD_SECONDS) $(call layout,scripts/reports/port_hold.tcl,$(PORT_HOLD)/top_$*.log) \
+	  || { tail -5 $(PORT_HOLD)/top_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# $(call port_table,title,level folder prefix,corner)
+port_table = python3 -B scripts/reports/port_hold_table.py --title "$(1)" \
+	$(foreach mode,$(PORT_HOLD_MODES),$(mode)=$(2)$(mode)_$(3)$(4))
+
+$(PORT_HOLD)/summary.txt: $(PORT_HOLD_RUNS:%=$(PORT_HOLD)/top_%.tsv) $(PORT_HOLD_RUNS:%=$(PORT_HOLD_FLAT)/%.rpt) \
+                          scripts/reports/port_hold_table.py
+	{ $(foreach corner,$(HOLD_CORNERS), \
+	    $(call port_table,top with the engines' views at $(corner),$(PORT_HOLD)/top_,$(corner),.tsv) && \
+	    $(call port_table,flat at $(corner),$(PORT_HOLD_FLAT)/,$(corner),.ports.tsv) &&) true; } > $@.tmp
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------------------

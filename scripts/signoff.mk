@@ -108,7 +108,7 @@ EXPORTS := $(OWN)/export/$(ENGINE).rpt $(OWN)/export/$(TOP).rpt
 
 $(OWN)/stamps/timing.sum: signoff-force
 	$(call stamp,$@,$(filter-out %/view.sdc,$(wildcard constraints/$(TOP)/*.sdc)) /opt/signoff/sdc.tcl \
-	  $(SIGNOFF_SCRIPTS)/flat_timing.tcl flow/common/libraries.tcl flow/common/arrivals.tcl,flat_timing clock_targets)
+	  $(SIGNOFF_SCRIPTS)/flat_timing.tcl flow/common/libraries.tcl flow/common/arrivals.tcl flow/castres_rte/port_hold.tcl,flat_timing clock_targets)
 
 # One session a mode and corner, each engine's parasitics under its instance
 flat_timing = MODE=$(1) CORNER=$(2) SDC=$(3) \

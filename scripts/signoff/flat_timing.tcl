@@ -4,9 +4,12 @@
 
 # Environment: MODE, CORNER (SS or FF), SDC, TOP_NETLIST, TOP_SPEF,
 # BLOCK_NETLIST, BLOCK_SPEF, BLOCK_INSTANCES, MACROS, REPORT, ARRIVALS.
+# Beside ARRIVALS (NAME.tsv) go NAME.setup.rpt, NAME.hold.rpt and
+# NAME.ports.tsv, the worst hold path at each data port.
 
 source flow/common/libraries.tcl
 source flow/common/arrivals.tcl
+source flow/castres_rte/port_hold.tcl
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
@@ -73,6 +76,10 @@ foreach register [all_registers -edge_triggered] {
   }
 }
 
+# The worst hold path at each data port
+set port_rows [port_hold_paths]
+set port_hold [expr {[llength $port_rows] ? [lindex $port_rows 0 0] : "none"}]
+
 set report [open $::env(REPORT) w]
 puts $report [format "%-24s %s" mode $mode]
 puts $report [format "%-24s %s" corner $corner]
@@ -82,9 +89,16 @@ puts $report [format "%-24s %.1f" "setup wns ps" $setup]
 puts $report [format "%-24s %.1f" "hold wns ps" $hold]
 puts $report [format "%-24s %.1f" "setup tns ps" [picoseconds [sta::total_negative_slack_cmd max]]]
 puts $report [format "%-24s %.1f" "hold tns ps" [picoseconds [sta::total_negative_slack_cmd min]]]
+puts $report [format "%-24s %s" "port hold wns ps" [expr {$port_hold eq "none" ? $port_hold : [format %.1f $port_hold]}]]
 close $report
 
 set paths [file rootname $::env(ARRIVALS)]
+set ports [open $paths.ports.tsv w]
+puts $ports "slack_ps\tport\tother_end"
+foreach row $port_rows {
+  puts $ports [format "%.1f\t%s\t%s" {*}$row]
+}
+close $ports
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $paths.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $paths.hold.rpt
 

@@ -7,7 +7,7 @@ import argparse
 import pathlib
 import sys
 
-FIELDS = ("mode", "corner", "setup wns ps", "hold wns ps", "setup tns ps", "hold tns ps")
+FIELDS = ("mode", "corner", "setup wns ps", "hold wns ps", "setup tns ps", "hold tns ps", "port hold wns ps")
 
 
 def read_summary(path):
@@ -18,7 +18,7 @@ def read_summary(path):
     missing = [field for field in FIELDS if field not in values]
     if missing:
         raise ValueError(f"no {', '.join(missing)}")
-    for field in FIELDS[2:]:
+    for field in FIELDS[2:6]:
         values[field] = float(values[field])
     return values
 
@@ -33,7 +33,8 @@ def main():
 
     failures = []
     runs = []
-    print(f"{'mode':<10}{'corner':<8}{'setup WNS':>11}{'setup TNS':>13}{'hold WNS':>11}{'hold TNS':>13}")
+    print(f"{'mode':<10}{'corner':<8}{'setup WNS':>11}{'setup TNS':>13}{'hold WNS':>11}{'hold TNS':>13}"
+          f"{'port hold':>11}")
     for mode in args.modes:
         for corner in args.corners:
             path = pathlib.Path(args.folder) / f"{mode}_{corner}.rpt"
@@ -47,7 +48,7 @@ def main():
                 continue
             runs.append(values)
             print(f"{mode:<10}{corner:<8}{values['setup wns ps']:>11.1f}{values['setup tns ps']:>13.1f}"
-                  f"{values['hold wns ps']:>11.1f}{values['hold tns ps']:>13.1f}")
+                  f"{values['hold wns ps']:>11.1f}{values['hold tns ps']:>13.1f}{values['port hold wns ps']:>11}")
 
     lines = []
     for side in ("setup", "hold"):
