@@ -11,6 +11,7 @@ import sys
 
 SKEW_LIMIT = 100.0
 GAP_LIMIT = 1000.0
+GAP_RESOLUTION = 1.0  # ps: the timing reports' resolution, at which gaps are judged
 SHARE_LIMIT = 0.25
 
 # Shift groups in the order of their edges: the top first, then engine k
@@ -105,10 +106,14 @@ def main():
                 if index + 1 == len(means):
                     following_mean += args.period
                 gaps.append((following_mean - mean, f"{level} to {following}"))
-            # Compared at the reports' precision of 1 ps
+            # Judged after rounding to the reports' resolution of 1 ps, which
+            # the verdict line states.
             narrowest = min(gaps)
-            judge(f"shift gaps {corner}", round(narrowest[0]) >= GAP_LIMIT,
-                  f"narrowest {narrowest[0] / 1000:.4f} ns ({narrowest[1]}), limit {GAP_LIMIT / 1000:.0f} ns")
+            rounded = round(narrowest[0] / GAP_RESOLUTION) * GAP_RESOLUTION
+            judge(f"shift gaps {corner}", rounded >= GAP_LIMIT,
+                  f"narrowest {narrowest[0] / 1000:.4f} ns ({narrowest[1]}), "
+                  f"{rounded / 1000:.3f} ns at the {GAP_RESOLUTION:.0f} ps resolution judged, "
+                  f"limit {GAP_LIMIT / 1000:.0f} ns")
             lines.append("    gaps " + ", ".join(f"{name} {gap / 1000:.4f} ns" for gap, name in gaps))
             lines.append("    mean arrivals " + ", ".join(f"{level} {mean:.1f} ps" for level, mean in means))
 
