@@ -132,8 +132,11 @@ def notes(arguments):
         "tt_1.0_25.0 (0.7 V, 25 C), so every corner's view times the memories at typical. The mode "
         "constraints give the memories twice the derate of the cells (0.90 early, 1.10 late), which the "
         "views leave out.",
-        "The views carry no exceptions with -through or -to. The false paths from rst_n to register data "
-        "pins are therefore missing from them, and the views may be tighter on rst_n than the layout.",
+        "rst_n: in the functional modes the mode constraints bound it only to the reset synchronizers' "
+        "clear pins (a maximum delay, no hold check), and test_mode holds the synchronizers' test bypass "
+        "off by case analysis; in the scan modes it is a timed input. The views hold no case analysis and "
+        "no exception, so they give rst_n setup and hold arcs against each clock that also cover the paths "
+        "through the test bypass. On rst_n they are therefore no looser than the mode constraints.",
         "ASAP7 has one set of extraction rules, so the SPEF files of every corner were extracted with the "
         "same rules, each in its own corner's session from the final database. They differ only in the "
         "numbering of a few nodes and the last digits of a few values.",
