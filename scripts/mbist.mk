@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 MBIST_TB     := $(SIGNOFF_SCRIPTS)/mbist_tb.sv
-MBIST_INPUTS := $(OWN)/cells.v $(EXPORTS) $(MACRO_MODELS) $(MBIST_TB)
+MBIST_INPUTS := $(OWN)/cells.v $(EXPORTS) $(MACRO_MODELS) $(MBIST_TB) $(SIGNOFF_SCRIPTS)/top_harness.svh
 MBIST_FAULTS := none buffer table
 
 # Judged, voided and summed up with the other own checks

@@ -252,7 +252,7 @@ file_list = printf '%s\n' $(OWN)/cells.v $(MACRO_MODELS) $(1) $(2) $(3)
 signoff-scan-shift: $(OWN)/scan_shift.rpt
 
 $(OWN)/scan_shift.rpt: $(OWN)/cells.v $(OWN)/chains/chain_constants.svh $(EXPORTS) $(MACRO_MODELS) \
-                       $(SIGNOFF_SCRIPTS)/scan_shift_tb.sv | $(OWN)/shift
+                       $(SIGNOFF_SCRIPTS)/scan_shift_tb.sv $(SIGNOFF_SCRIPTS)/top_harness.svh | $(OWN)/shift
 	$(call file_list,$(OWN)/export/$(ENGINE).v,$(OWN)/export/$(TOP).v,$(SIGNOFF_SCRIPTS)/scan_shift_tb.sv) > $(OWN)/shift/files.f
 	@$(call judged,$(call netlist_sim,$(OWN)/shift/files.f,scan_shift_tb,$(OWN)/chains,$(OWN)/shift/cache,$(OWN)/shift/sim.log) \
 	  ; $(call sim_verdict,$(OWN)/shift/sim.log,chain [0-9]+,scan shift))
@@ -276,7 +276,7 @@ signoff-scan-shift-negative: $(OWN)/cells.v $(OWN)/chains/chain_constants.svh $(
 
 signoff-reset-state: $(OWN)/reset_state.rpt
 
-$(OWN)/reset_state.rpt: $(OWN)/cells.v $(EXPORTS) $(MACRO_MODELS) $(SIGNOFF_SCRIPTS)/reset_state_tb.sv | $(OWN)/reset
+$(OWN)/reset_state.rpt: $(OWN)/cells.v $(EXPORTS) $(MACRO_MODELS) $(SIGNOFF_SCRIPTS)/reset_state_tb.sv $(SIGNOFF_SCRIPTS)/top_harness.svh | $(OWN)/reset
 	$(call file_list,$(OWN)/export/$(ENGINE).v,$(OWN)/export/$(TOP).v,$(SIGNOFF_SCRIPTS)/reset_state_tb.sv) > $(OWN)/reset/files.f
 	@$(call judged,$(call netlist_sim,$(OWN)/reset/files.f,reset_state_tb,$(OWN)/reset,$(OWN)/reset/cache,$(OWN)/reset/sim.log) \
 	  ; $(call sim_verdict,$(OWN)/reset/sim.log,UNKNOWN|NOT ZERO,reset state))

@@ -8,9 +8,6 @@ module mbist_tb;
 
   localparam int    CHAINS       = 28;
   localparam int    MACROS       = 12;
-  localparam real   CLK_HALF     = 0.5;
-  localparam real   TCK_HALF     = 20.0;
-  localparam real   TCK_PHASE    = 7.3;
   localparam int    RESET_CYCLES = 20;
   localparam int    GRANT_READS  = 20;
   localparam int    DONE_READS   = 100;
@@ -31,41 +28,20 @@ module mbist_tb;
   localparam int   TABLE_FAULT_BIT   = 57;
   localparam logic TABLE_STUCK       = 1'b1;
 
-  logic              clk = 1'b0;
-  logic              rst_n = 1'b1;
-  logic [3:0]        west_valid = '0;
-  logic [23:0]       west_sample = '0;
-  logic [19:0]       west_llr = '0;
-  logic [3:0]        east_valid;
-  logic [19:0]       east_llr;
-  logic              test_mode = 1'b0;
-  logic              scan_enable = 1'b0;
-  logic              scan_clk_top = 1'b0;
-  logic              scan_clk_engine0 = 1'b0;
-  logic              scan_clk_engine1 = 1'b0;
-  logic              scan_clk_engine2 = 1'b0;
-  logic              scan_clk_engine3 = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
-  logic [CHAINS-1:0] scan_out;
-  logic              tck = 1'b0;
-  logic              tms = 1'b1;
-  logic              tdi = 1'b0;
-  logic              tdo;
-  logic              trst_n = 1'b1;
-
-  castres_rte dut (.*);
+  // The shared ports, netlist, mission clocks, verdict and watchdog
+  localparam string CHECK             = "mbist";
+  localparam real   WATCHDOG_NS       = 400_000.0;
+  localparam bit    MISSION_CLOCKS    = 1'b1;
+  localparam real   TCK_PHASE_NS      = 7.3;
+  localparam logic  RST_N_START       = 1'b1;
+  localparam logic  TRST_N_START      = 1'b1;
+  localparam logic  TEST_MODE_START   = 1'b0;
+  localparam logic  SCAN_ENABLE_START = 1'b0;
+  `include "top_harness.svh"
 
   // ---------------------------------------------------------------------
   // Clocks and cycle counts
   // ---------------------------------------------------------------------
-
-  // tck keeps an odd phase, so that its edges never meet those of clk
-  always #(CLK_HALF) clk = ~clk;
-
-  initial begin
-    #(TCK_PHASE);
-    forever #(TCK_HALF) tck = ~tck;
-  end
 
   longint clk_cycles = 0;
   longint tck_cycles = 0;
@@ -344,22 +320,14 @@ module mbist_tb;
     $display("step  %0d clk cycles and %0d TCK cycles in all", clk_cycles, tck_cycles);
 
     if (failures == 0) begin
-      $display("mbist  PASS  fault %s: march done, fail bits %s as expected%s, %0d clk and %0d TCK cycles",
-               fault, macro_list(fault_bits(expectation)),
-               fault == "none" ? ", inverted march failed all 12 macros" : "", clk_cycles, tck_cycles);
+      verdict(1'b1, $sformatf("fault %s: march done, fail bits %s as expected%s, %0d clk and %0d TCK cycles",
+                              fault, macro_list(fault_bits(expectation)),
+                              fault == "none" ? ", inverted march failed all 12 macros" : "", clk_cycles, tck_cycles));
     end else begin
-      $display("mbist  FAIL  fault %s, expected fail bits %s: failed steps %0d", fault,
-               macro_list(fault_bits(expectation)), failures);
-      $error("MBIST run failed");
+      verdict(1'b0, $sformatf("fault %s, expected fail bits %s: failed steps %0d", fault,
+                              macro_list(fault_bits(expectation)), failures));
     end
     $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #400us;
-    $display("mbist  FAIL  watchdog expired after %0d clk cycles", clk_cycles);
-    $fatal(1, "watchdog");
   end
 
 endmodule

@@ -11,33 +11,16 @@ module reset_state_tb;
   localparam int SETTLE_CYCLES = 5;
   localparam int CHECK_CYCLES  = 400;
 
-  logic              clk = 1'b0;
-  logic              rst_n = 1'b0;
-  logic [3:0]        west_valid = '0;
-  logic [23:0]       west_sample = '0;
-  logic [19:0]       west_llr = '0;
-  logic [3:0]        east_valid;
-  logic [19:0]       east_llr;
-  logic              test_mode = 1'b0;
-  logic              scan_enable = 1'b0;
-  logic              scan_clk_top = 1'b0;
-  logic              scan_clk_engine0 = 1'b0;
-  logic              scan_clk_engine1 = 1'b0;
-  logic              scan_clk_engine2 = 1'b0;
-  logic              scan_clk_engine3 = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
-  logic [CHAINS-1:0] scan_out;
-  logic              tck = 1'b0;
-  logic              tms = 1'b1;
-  logic              tdi = 1'b0;
-  logic              tdo;
-  logic              trst_n = 1'b0;
-
-  castres_rte dut (.*);
-
-  // Mission clocks; the scan clocks stay low outside test mode
-  always #0.5 clk = ~clk;
-  always #20.0 tck = ~tck;
+  // The shared ports, netlist, mission clocks, verdict and watchdog
+  localparam string CHECK             = "reset state";
+  localparam real   WATCHDOG_NS       = 100_000.0;
+  localparam bit    MISSION_CLOCKS    = 1'b1;
+  localparam real   TCK_PHASE_NS      = 0.0;
+  localparam logic  RST_N_START       = 1'b0;
+  localparam logic  TRST_N_START      = 1'b0;
+  localparam logic  TEST_MODE_START   = 1'b0;
+  localparam logic  SCAN_ENABLE_START = 1'b0;
+  `include "top_harness.svh"
 
   // ---------------------------------------------------------------------
   // Outputs by name
@@ -116,20 +99,12 @@ module reset_state_tb;
     end
 
     if (failures == 0) begin
-      $display("reset state  PASS  east_valid[3:0], east_llr[19:0], scan_out[%0d:0] and tdo known over %0d cycles after reset",
-               CHAINS - 1, samples);
+      verdict(1'b1, $sformatf("east_valid[3:0], east_llr[19:0], scan_out[%0d:0] and tdo known over %0d cycles after reset",
+                              CHAINS - 1, samples));
     end else begin
-      $display("reset state  FAIL  %0d output bits unknown or not idle over %0d cycles after reset", failures, samples);
-      $error("outputs unknown after reset");
+      verdict(1'b0, $sformatf("%0d output bits unknown or not idle over %0d cycles after reset", failures, samples));
     end
     $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #100us;
-    $display("reset state  FAIL  watchdog expired");
-    $fatal(1, "watchdog");
   end
 
 endmodule

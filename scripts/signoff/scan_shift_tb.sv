@@ -23,29 +23,16 @@ module scan_shift_tb;
   localparam real   SETUP_TIME   = 0.5;
   localparam real   STROBE_TIME  = 0.6;
 
-  logic              clk = 1'b0;
-  logic              rst_n = 1'b1;
-  logic [3:0]        west_valid = '0;
-  logic [23:0]       west_sample = '0;
-  logic [19:0]       west_llr = '0;
-  logic [3:0]        east_valid;
-  logic [19:0]       east_llr;
-  logic              test_mode = 1'b1;
-  logic              scan_enable = 1'b1;
-  logic              scan_clk_top = 1'b0;
-  logic              scan_clk_engine0 = 1'b0;
-  logic              scan_clk_engine1 = 1'b0;
-  logic              scan_clk_engine2 = 1'b0;
-  logic              scan_clk_engine3 = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
-  logic [CHAINS-1:0] scan_out;
-  logic              tck = 1'b0;
-  logic              tms = 1'b1;
-  logic              tdi = 1'b0;
-  logic              tdo;
-  logic              trst_n = 1'b0;
-
-  castres_rte dut (.*);
+  // The shared ports, netlist, verdict and watchdog; clk and tck stay low.
+  localparam string CHECK             = "scan shift";
+  localparam real   WATCHDOG_NS       = PERIOD * (SHIFTS + 20) + 1000.0;
+  localparam bit    MISSION_CLOCKS    = 1'b0;
+  localparam real   TCK_PHASE_NS      = 0.0;
+  localparam logic  RST_N_START       = 1'b1;
+  localparam logic  TRST_N_START      = 1'b0;
+  localparam logic  TEST_MODE_START   = 1'b1;
+  localparam logic  SCAN_ENABLE_START = 1'b1;
+  `include "top_harness.svh"
 
   // ---------------------------------------------------------------------
   // Shift groups
@@ -199,20 +186,12 @@ module scan_shift_tb;
     end
 
     if (failed_chains == 0) begin
-      $display("scan shift  PASS  %0d chains of %0d to %0d flops shifted %0d times on clocks 1 ns apart, %0d alternating and at least %0d random bits out of each",
-               CHAINS, shortest, longest, SHIFTS + 1, ALTERNATING, SHIFTS + 1 - longest - ALTERNATING);
+      verdict(1'b1, $sformatf("%0d chains of %0d to %0d flops shifted %0d times on clocks 1 ns apart, %0d alternating and at least %0d random bits out of each",
+                              CHAINS, shortest, longest, SHIFTS + 1, ALTERNATING, SHIFTS + 1 - longest - ALTERNATING));
     end else begin
-      $display("scan shift  FAIL  %0d of %0d chains did not deliver their pattern", failed_chains, CHAINS);
-      $error("scan shift failed");
+      verdict(1'b0, $sformatf("%0d of %0d chains did not deliver their pattern", failed_chains, CHAINS));
     end
     $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #(PERIOD * (SHIFTS + 20) + 1000.0);
-    $display("scan shift  FAIL  watchdog expired");
-    $fatal(1, "watchdog");
   end
 
 endmodule
