@@ -298,10 +298,17 @@ top-early: engine-views $(TOP_BUILD)/synth/synth.v
 
 engine-ci: engine-place engine-checks engine-equiv
 
-# The testbench, its coverage and its mutants at each level, each in a
-# folder of its own.
+# The testbench, its coverage and, at the engine, its mutants, each level in
+# a folder of its own. The top's mutant check holds two proofs of about
+# 22.5 GB that fit in memory only one after the other, which takes the
+# sign-off command's single core: on this machine that check alone ran past
+# 45 minutes. CI leaves it to the top's whole runs in make signoff, which
+# take one core (SIGNOFF_JOBS_NAME in scripts/signoff.mk).
+FUNCTION_CHECKS_$(ENGINE) := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_$(TOP)    := lock,design,bench,coverage
+
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS_$*) --out build/signoff/$*.function
 
 ci: engine-ci engine-views engine-early top-early function-$(ENGINE) function-$(TOP)
 

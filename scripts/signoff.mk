@@ -341,7 +341,8 @@ signoff-summary:
 	done
 
 # Every level from its sources to GDS, then each level's whole sign-off run
-# in the functional and the shift workload, then the project's own checks
+# under the release bars in the functional and the shift workload, then the
+# project's own checks
 # and their negative tests. The engine's runs go first, because the top's
 # run reads their verdicts, and overlap the top's layout; no two whole runs
 # overlap. Every step runs even after one fails, and the run ends non-zero
@@ -366,11 +367,24 @@ SIGNOFF_RUNS := $(ENGINE)-func $(ENGINE)-shift $(TOP)-func $(TOP)-shift
 
 signoff-runs: $(OWN)/runs/$(TOP)-shift.status
 
+# Cores for each level's runs. The top's mutant check holds two proofs of
+# about 22.5 GB each, which the sign-off command runs side by side when it
+# has more than one core: on a machine of 48 GB without swap the kernel then
+# ends one of them. The top's runs therefore take one core, one after the
+# other, with nothing beside them (their prerequisites are the last layout
+# steps and the engine's runs). An empty value leaves the command's default.
+SIGNOFF_JOBS_$(ENGINE) ?=
+SIGNOFF_JOBS_$(TOP)    ?= 1
+signoff_jobs = $(if $(SIGNOFF_JOBS_$(1)),-j $(SIGNOFF_JOBS_$(1)))
+
+# Each run applies the release bars (--release): a whole run under them
+# makes every check of a plain run, and fails as well on anything open in
+# the pending lists, so one run a level and workload serves both.
 # $(call signoff_run,level,workload,prerequisites)
 define signoff_run
 $(OWN)/runs/$(1)-$(2).status: $(3) FORCE
 	mkdir -p $$(@D)
-	signoff run signoff/$(1).toml -D workload=$(2) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
+	signoff run signoff/$(1).toml -D workload=$(2) --release $$(call signoff_jobs,$(1)) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
 	tail -n 1 $(OWN)/runs/$(1)-$(2).log
 endef
 
