@@ -132,11 +132,12 @@ def notes(arguments):
         "tt_1.0_25.0 (0.7 V, 25 C), so every corner's view times the memories at typical. The mode "
         "constraints give the memories twice the derate of the cells (0.90 early, 1.10 late), which the "
         "views leave out.",
-        "rst_n: in the functional modes the mode constraints bound it only to the reset synchronizers' "
-        "clear pins (a maximum delay, no hold check), and test_mode holds the synchronizers' test bypass "
-        "off by case analysis; in the scan modes it is a timed input. The views hold no case analysis and "
-        "no exception, so they give rst_n setup and hold arcs against each clock that also cover the paths "
-        "through the test bypass. On rst_n they are therefore no looser than the mode constraints.",
+        "rst_n: in the functional modes the mode constraints of both levels bound it only to the reset "
+        "synchronizers' clear pins (a maximum delay, no hold check), and test_mode holds the synchronizers' "
+        "test bypass off by case analysis. The views hold no case analysis and no exception: the engine's "
+        "view gives rst_n setup and hold arcs against clk and scan_clk, the top's against clk, and these "
+        "also cover the paths through the test bypass. On rst_n the views are therefore no looser than "
+        "the functional constraints.",
         "ASAP7 has one set of extraction rules, so the SPEF files of every corner were extracted with the "
         "same rules, each in its own corner's session from the final database. They differ only in the "
         "numbering of a few nodes and the last digits of a few values.",
