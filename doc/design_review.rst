@@ -93,8 +93,8 @@ workloads, and the project's own checks on the final layouts.
        and func. The gaps are measured mean to mean and a shortfall is
        recorded with its figure.
      - Shift-gap script at SS and FF on the routed design
-     - met at the reports' 1 ps in release 1.1: narrowest 0.9996 ns at
-       SS and 0.9998 ns at FF on flat timing of the final layouts; the
+     - met at the reports' 1 ps in release 1.2: narrowest 0.9995 ns at
+       SS and 0.9999 ns at FF on flat timing of the final layouts; the
        flow reads each engine's insertion at its pin's transition and trims
        the shift-only stages (first pass: 0.9883 ns and 0.9944 ns)
    * - R8

@@ -818,7 +818,7 @@ The engine's size is set by ``WINDOW`` (section 1), and the largest
 allowed value, 32, gives the most cells. Even at 32 the block stays under
 the plan, so no allowed ``WINDOW`` from 16 to 32 reaches the planned
 109,000 instances. No logic is added to reach them. The planned size is
-replaced by the sizes of release 1.1 (commit 55a6c43) at ``WINDOW`` 32,
+replaced by the sizes of release 1.2 (commit 8c554d9) at ``WINDOW`` 32,
 given below. Cells are counted without taps, tie cells, fill and decap,
 and the block's totals hold the 12 macros. The buffers and inverters that
 layout adds for repair, hold and the clock trees account for nearly all
@@ -838,16 +838,16 @@ of the growth from synthesis to placement.
    * - Top's own logic
      - 15,000
      - 10,957
-     - 17,978
+     - 18,063
    * - Block, four engines, the top and the 12 macros
      - 109,000
      - 88,873 (81.5%)
-     - 102,482 (94.0%)
+     - 102,567 (94.1%)
 
-The top's own logic grows most from synthesis to placement, with 1,315
+The top's own logic grows most from synthesis to placement, with 1,408
 hold buffers and the repair buffers of its long channel wires (release
-1.0, whose hold repair aimed at 25 ps, had 2,808 hold buffers and 104,045
-instances). By the engine's sign-off
+1.1 had 1,315 hold buffers; release 1.0, whose hold repair aimed at 25 ps,
+had 2,808 and 104,045 instances). By the engine's sign-off
 runs, its placed standard cells cover 3,158 um2, about 0.15 um2 an
 instance instead of the estimated 0.13 um2, so the routed engine came out
 at 84.24 um square at 54.4% utilization.
