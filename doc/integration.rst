@@ -20,13 +20,12 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block is signed off (section 10). Its figures come from release 1.1:
-one ``make signoff`` from a clean checkout of commit ``55a6c43``, which
-built both levels to GDS and ran the sign-off command on each level in both
-workloads (SIGNOFF PASS in all four) and the project's own checks on the
-final layouts. The hand-off views, IR maps, shift hold reports and instance
-counts were made from the same layouts. The run is recorded in the
-project's run records.
+The block's figures come from release 1.2 (section 10): the ``make
+signoff`` of commit ``8c554d9``, which built both levels to GDS and ran the
+sign-off command under its release bars on each level in both workloads
+and the project's own checks on the final layouts. The hand-off views, IR
+maps, shift and port hold reports and instance counts were made from the
+same layouts. The run is recorded in the project's run records.
 
 2 Placement
 ===========
@@ -529,18 +528,18 @@ every SRAM figure in the views is an estimate.
 9 Sizes
 =======
 
-The placed block holds 102,482 instances without taps, tie cells and
+The placed block holds 102,567 instances without taps, tie cells and
 fill, against the planned 109,000 (specification, section 13.8). Each
-engine holds 21,123, the top's own logic 17,978, and the 12 SRAM macros
+engine holds 21,123, the top's own logic 18,063, and the 12 SRAM macros
 count once each. ``make sizes`` writes the full table with the synthesized
 counts beside them.
 
 10 Open items
 =============
 
-Release 1.1 is signed off: both levels gave SIGNOFF PASS in the
-functional and the shift workload, and nothing is pending. What passes
-with the least room is listed below.
+Release 1.2 is signed off: both levels gave SIGNOFF PASS under the
+release bars in the functional and the shift workload, and nothing is
+pending. What passes with the least room is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -550,18 +549,19 @@ with the least room is listed below.
      - Figure
      - Effect on integration
    * - Shift gaps
-     - 0.9996 ns at SS and 0.9998 ns at FF, 1.000 ns at the reports' 1 ps,
+     - 0.9995 ns at SS and 0.9999 ns at FF, 1.000 ns at the reports' 1 ps,
        on flat timing of the final layouts (own checks). Five gaps fill the
        5 ns period, so every gap reaches 1 ns only with all five groups
-       equal; they are equal to within 0.7 ps.
+       equal; they are equal to within 0.9 ps.
      - Skew between the chip's paths to one instance's scan clock pins
        adds to the shortfall one for one (section 4).
-   * - Hold at the chain inputs
-     - +1.4 ps at FF (``scan_in[24]``) in the sign-off runs, +2.7 ps in flat
-       timing, against the 2 ns chain budget counted from the register
-       nearest the mean arrival of ``scan_clk_top``.
-     - The tester holds each chain input until the block's mean scan clock
-       arrival, as the chain budget states (section 2); the block keeps
-       1.4 ps beyond that.
+   * - Hold at the TAP inputs
+     - +19.3 ps at FF (``tdi``) and +20.5 ps (``tms``) against the JTAG
+       budget counted from the register nearest the mean arrival of
+       ``tck``; every west input and chain input holds +28.7 ps or more, in
+       every mode, with the engines by their views and in flat timing.
+     - The tester and the front end hold their inputs until the block's
+       mean clock arrival, as the budgets state (section 2); the block
+       keeps the figures given beyond that.
 
-Figures of the layout in sections 2, 3, 9 and 10 come from release 1.1.
+Figures of the layout in sections 2, 3, 9 and 10 come from release 1.2.

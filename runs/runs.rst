@@ -214,6 +214,42 @@ the stage does not give.
      - 0
      - 0
      - 61,380 um² die, 74.0%
+   * - release_1_2 build F0 (top flow)
+     - top
+     - global route; hold repair at FF alone, stopped
+     - —
+     - 0
+     - -83.8 (FF, west inputs, before repair)
+     - —
+     - —
+     - 840 hold buffers added; clock nets routed before the clocks were read
+   * - release_1_2 build F (top flow)
+     - top
+     - routed, filled, GDS; flat timing, sign-off slack
+     - +94.6 (flat +44.4)
+     - 0
+     - +11.3 (FF; flat +10.7)
+     - 0
+     - 0
+     - 61,380 um² die; top hold buffers 5.02%
+   * - release_1_2 (engine runs)
+     - engine
+     - make signoff, whole runs under the release bars, func and shift
+     - +50.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 54.4%
+   * - release_1_2 (top runs)
+     - top
+     - make signoff, whole runs under the release bars at one core, func; shift by hand
+     - +94.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 61,380 um² die, 74.0%
 
 2 Records
 =========
@@ -221,12 +257,17 @@ the stage does not give.
 Each run above has a short record beside this file: window_sizing.rst,
 engine_place.rst, engine_route.rst, top_place.rst, top_route.rst,
 power_grid.rst, first_pass.rst, rtl_freeze.rst, closure.rst (builds A to
-C), release_1_0.rst and release_1_1.rst (builds D0, D and E, the top's
+C), release_1_0.rst, release_1_1.rst (builds D0, D and E, the top's
 mutant check run alone with ``-j 1``, the ``--record`` runs on build D, and
-the run of release 1.1). The sign-off runs' console lines of release 1.1 are in
+the run of release 1.1) and release_1_2.rst (builds F0 and F, the top's
+function check at one core, the engine's run under the release bars on
+release 1.1's layout, and the run of release 1.2, with the port hold
+tables port_hold_1_1.txt and port_hold.txt). The sign-off runs' console
+lines of the latest release are in
 signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their
-figures in signoff.csv (written by the sign-off command's ``--record``),
+the figures that each run's record check compares with in signoff.csv
+(written by the sign-off command's ``--record`` on release 1.1's build D),
 and the project's own checks in own_checks.txt. The table's
 first column names them. The console lines of earlier whole runs were
 replaced by those of later ones and stay in the history of the
