@@ -17,7 +17,7 @@ them, and the ``make signoff`` run of release 1.2.
 ---------------------------
 
 The port budgets count from the register that ``at_mean_arrival`` (the
-sign-off helper that the constraints source) picks when the constraints
+procedure of the sign-off command's SDC file that the constraints source) picks when the constraints
 are read: the one nearest the mean clock arrival in the timer's scenes at
 that moment. Sign-off reads the constraints with one corner loaded and its
 extracted wires already read. The layout's sessions read them straight
@@ -418,3 +418,15 @@ in flat timing stayed at +44.4 ps, the top's hold buffers rose from 1,315
   run of build F under the release bars was stopped at 17:51, after 13 of
   its checks had passed, to keep its second proof away from ``make
   signoff``'s runs.
+
+6 Review of the change
+======================
+
+The change since release 1.1 was read again against its checks. Left as
+it is: the three netlist benches each set the harness's eight parameters
+in a block of the same shape (their values differ, which is the point of
+the block), and ``scripts/reports/port_hold.tcl`` loads the top with its
+views, wires and constraints in the same order as the hand-off's
+``flow/handoff/mode.tcl``, whose loading procedure reads no engine view at
+a chosen corner's wires before the constraints and so could not be shared
+as it stands.
