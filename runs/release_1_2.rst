@@ -422,11 +422,10 @@ in flat timing stayed at +44.4 ps, the top's hold buffers rose from 1,315
 6 Review of the change
 ======================
 
-The change since release 1.1 was read again against its checks. Left as
-it is: the three netlist benches each set the harness's eight parameters
-in a block of the same shape (their values differ, which is the point of
-the block), and ``scripts/reports/port_hold.tcl`` loads the top with its
-views, wires and constraints in the same order as the hand-off's
-``flow/handoff/mode.tcl``, whose loading procedure reads no engine view at
-a chosen corner's wires before the constraints and so could not be shared
-as it stands.
+The change since release 1.1 was read again against its checks.
+Mended: ``scripts/reports/port_hold.tcl`` repeated the hand-off's loading
+of the top with its views; it now calls ``load_level`` of
+``flow/handoff/load.tcl``, and ``make port-hold`` on release 1.2's layouts
+gave a byte-identical summary. Left as it is: the three netlist benches
+each set the harness's eight parameters in a block of the same shape,
+since their values differ, which is the point of the block.

@@ -170,7 +170,7 @@ port_mode   = $(word 1,$(subst _, ,$(1)))
 port_corner = $(word 2,$(subst _, ,$(1)))
 port_inputs = $(HOLD_TOP_ODB) $(HOLD_TOP_SPEF) $(HOLD_ENGINE_LEF) $(HOLD_ENGINE_VIEWS)/$(ENGINE)_$(2).lib \
               constraints/$(TOP)/$(1).sdc $(wildcard constraints/$(TOP)/common.sdc constraints/$(TOP)/scan.sdc) \
-              /opt/signoff/sdc.tcl flow/common/libraries.tcl flow/castres_rte/port_hold.tcl scripts/reports/port_hold.tcl
+              /opt/signoff/sdc.tcl flow/common/libraries.tcl flow/handoff/load.tcl flow/castres_rte/port_hold.tcl scripts/reports/port_hold.tcl
 
 port-hold: $(PORT_HOLD)/summary.txt
 	@cat $<
@@ -181,7 +181,7 @@ $(REPORTS)/stamps/ports_%.sum: reports-force
 $(PORT_HOLD)/top_%.tsv: THREADS = $(REPORT_THREADS)
 $(PORT_HOLD)/top_%.tsv: $(REPORTS)/stamps/ports_%.sum | $(PORT_HOLD)
 	MODE=$(call port_mode,$*) CORNER=$(call port_corner,$*) SDC=constraints/$(TOP)/$(call port_mode,$*).sdc \
-	  ODB=$(HOLD_TOP_ODB) SPEF=$(HOLD_TOP_SPEF) BLOCK_LEF=$(HOLD_ENGINE_LEF) \
+	  DATABASE=$(HOLD_TOP_ODB) SPEF=$(HOLD_TOP_SPEF) FLAVOURS="RVT LVT" MACROS=fakeram7_2048x39 BLOCK_LEF=$(HOLD_ENGINE_LEF) \
 	  BLOCK_LIB=$(HOLD_ENGINE_VIEWS)/$(ENGINE)_$(call port_corner,$*).lib OUTPUT=$@.tmp \
 	  timeout $(HOLD_SECONDS) $(call layout,scripts/reports/port_hold.tcl,$(PORT_HOLD)/top_$*.log) \
 	  || { tail -5 $(PORT_HOLD)/top_$*.log; exit 1; }

@@ -3,18 +3,14 @@
 # as sign-off times it: engines by their views, one mode and one corner
 # ---------------------------------------------------------------------------
 
-# Environment: MODE, CORNER (SS or FF), SDC, ODB, SPEF, BLOCK_LEF,
-# BLOCK_LIB, OUTPUT (a table: slack_ps, port, other_end).
+# Environment: MODE, CORNER (SS or FF), SDC, SPEF, OUTPUT (a table:
+# slack_ps, port, other_end) and the layout as flow/handoff/load.tcl takes
+# it: DATABASE, FLAVOURS, MACROS, BLOCK_LEF, BLOCK_LIB.
 
-source flow/common/libraries.tcl
+source flow/handoff/load.tcl
 source flow/castres_rte/port_hold.tcl
 
-set flavours {RVT LVT}
-read_physical_views $flavours fakeram7_2048x39
-read_lef $::env(BLOCK_LEF)
-read_timing_views $::env(CORNER) $flavours fakeram7_2048x39
-read_liberty $::env(BLOCK_LIB)
-read_db $::env(ODB)
+load_level $::env(CORNER)
 
 # The budgets' reference register is picked when the constraints are read,
 # so the wires come first, as in sign-off; they are read again afterwards
