@@ -342,16 +342,16 @@ signoff-summary:
 
 # Every level from its sources to GDS, then each level's whole sign-off run
 # under the release bars in the functional and the shift workload, then the
-# project's own checks
-# and their negative tests. The engine's runs go first, because the top's
-# run reads their verdicts, and overlap the top's layout; no two whole runs
-# overlap. Every step runs even after one fails, and the run ends non-zero
-# if any did. Each run's console goes to $(OWN)/runs/NAME-WORKLOAD.log and
-# its exit status beside it.
+# project's own checks and their negative tests. The engine's runs go first,
+# because the top's runs read their verdicts, and overlap the top's layout.
+# The top's shift run starts once its func run has built the two models of
+# its mutant check (below). Every step runs even after one fails, and the
+# run ends non-zero if any did. Each run's console goes to
+# $(OWN)/runs/NAME-WORKLOAD.log and its exit status beside it.
 signoff:
 	$(call void,$(SIGNOFF_CHECKS))
 	mkdir -p $(OWN)/runs
-	rm -f $(OWN)/failed_steps $(OWN)/runs/*.status
+	rm -f $(OWN)/failed_steps $(OWN)/runs/*.status $(OWN)/runs/*.started
 	$(MAKE) --no-print-directory -k -j2 signoff-runs || echo "layout or sign-off runs did not complete" >> $(OWN)/failed_steps
 	for run in $(SIGNOFF_RUNS); do \
 	  if [ ! -f $(OWN)/runs/$$run.status ]; then echo "$$run sign-off run did not start" >> $(OWN)/failed_steps; \
@@ -365,14 +365,15 @@ signoff:
 
 SIGNOFF_RUNS := $(ENGINE)-func $(ENGINE)-shift $(TOP)-func $(TOP)-shift
 
-signoff-runs: $(OWN)/runs/$(TOP)-shift.status
+signoff-runs: $(OWN)/runs/$(TOP)-func.status $(OWN)/runs/$(TOP)-shift.status
 
-# Cores for each level's runs. The top's mutant check holds two proofs of
-# about 22.5 GB each, which the sign-off command runs side by side when it
-# has more than one core: on a machine of 48 GB without swap the kernel then
-# ends one of them. The top's runs therefore take one core, one after the
-# other, with nothing beside them (their prerequisites are the last layout
-# steps and the engine's runs). An empty value leaves the command's default.
+# Cores for each level's runs. The top's mutant check builds two models of
+# about 23 GB each at its start, which the sign-off command builds side by
+# side when it has more than one core: on a machine of 48 GB without swap
+# the kernel then ends one of them. The top's runs therefore take one core,
+# and its shift run starts only when its func run has built both models
+# (scripts/signoff/wait_for_models.sh), so that the two runs overlap outside
+# that window. An empty value leaves the command's default.
 SIGNOFF_JOBS_$(ENGINE) ?=
 SIGNOFF_JOBS_$(TOP)    ?= 1
 signoff_jobs = $(if $(SIGNOFF_JOBS_$(1)),-j $(SIGNOFF_JOBS_$(1)))
@@ -380,15 +381,21 @@ signoff_jobs = $(if $(SIGNOFF_JOBS_$(1)),-j $(SIGNOFF_JOBS_$(1)))
 # Each run applies the release bars (--release): a whole run under them
 # makes every check of a plain run, and fails as well on anything open in
 # the pending lists, so one run a level and workload serves both.
-# $(call signoff_run,level,workload,prerequisites)
+# $(call signoff_run,level,workload,prerequisites[,command before the run])
 define signoff_run
 $(OWN)/runs/$(1)-$(2).status: $(3) FORCE
 	mkdir -p $$(@D)
+	$(4)
+	touch $(OWN)/runs/$(1)-$(2).started
 	signoff run signoff/$(1).toml -D workload=$(2) --release $$(call signoff_jobs,$(1)) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
 	tail -n 1 $(OWN)/runs/$(1)-$(2).log
 endef
 
+# The top's func run has built both models of its mutant check, or ended
+wait_for_top_func = bash $(SIGNOFF_SCRIPTS)/wait_for_models.sh build/signoff/$(TOP)-func \
+	$(OWN)/runs/$(TOP)-func.started $(OWN)/runs/$(TOP)-func.status
+
 $(eval $(call signoff_run,$(ENGINE),func,$(ENGINE_BUILD)/final.gds))
 $(eval $(call signoff_run,$(ENGINE),shift,$(OWN)/runs/$(ENGINE)-func.status))
 $(eval $(call signoff_run,$(TOP),func,$(OWN)/runs/$(ENGINE)-shift.status $(SIGNOFF_FINAL)))
-$(eval $(call signoff_run,$(TOP),shift,$(OWN)/runs/$(TOP)-func.status))
+$(eval $(call signoff_run,$(TOP),shift,$(OWN)/runs/$(ENGINE)-shift.status $(SIGNOFF_FINAL),$(wait_for_top_func)))
