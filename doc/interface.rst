@@ -388,6 +388,7 @@ controllers and the MBIST grant. A pass in progress is abandoned and its
 partial table sums are never used. The TAP keeps its state, so an MBIST
 request that it still holds is granted again after reset.
 
+``rst_n`` must be held low across at least one rising edge of ``clk``.
 Each partition releases its reset through its own two-stage synchronizer.
 West words presented before the fifth rising edge of ``clk`` after ``rst_n``
 rises are ignored, so a packet must start at that edge or later. East lanes
