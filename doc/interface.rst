@@ -209,6 +209,27 @@ west word of a load pass to the mark takes at most 9,400 cycles when the
 lanes come without gaps. The targets come into force in every engine at the
 first sample of the next pass.
 
+In a load or redetect pass in which every lane comes without gaps from its
+last core word to its last word, the time of the mark is fixed. Each lane
+ends a number of cycles after the cycle in which its last word was presented,
+as given in the following table, and the mark is sent in the cycle in which
+the last of the four lanes ends. When the four lanes start together without
+gaps, lanes 1 and 2 end last and the mark comes 9,373 cycles after the
+first west word. A gap after a lane's last core word can bring the mark
+earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Last word to lane end, cycles (``WINDOW`` 32)
+   * - 0
+     - 111
+   * - 1, 2
+     - 110
+   * - 3
+     - 112
+
 The status word is given below.
 
 .. list-table::

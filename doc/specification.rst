@@ -177,8 +177,10 @@ lanes then run independently. Each engine accumulates its core samples,
 runs the detector over all its lane words and sends one LLR for each core
 index. On lane 3 the engine runs ``WINDOW`` tail steps after the last word.
 
-The merge starts as soon as every engine has written its last core sample
-into its table (``table_done``), and not after the flush words. It reads
+The merge starts once every engine has written its last core sample into
+its table and its word buffer has run empty (``table_done``). Flush words
+pass through the word buffer like core words, so on a lane without gaps the
+merge waits for the lane's last word. It reads
 the 64 entries of each finished table at one address a cycle, adds the four
 engines' entries, divides to means and variances in a pipelined divider,
 blends and broadcasts the 32 targets to the shadow registers. The pass-end
@@ -186,8 +188,8 @@ mark and the status word follow once the broadcast is complete and every
 lane has sent its last LLR.
 
 The budget for a load pass without gaps is given below. Cycle 0 is the
-cycle of the first west word. The merge figures are estimates until the
-merge hub is synthesized.
+cycle of the first west word. The figures come from the RTL simulation of
+the workload run, those inside the merge to within a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -196,38 +198,29 @@ merge hub is synthesized.
    * - Step
      - Cycles
      - Last cycle
-   * - Lane words up to the last core sample (index 9,231 on lanes 1 to 3)
-     - 9,232
-     - 9,231
-   * - Input, alignment and engine input registers
+   * - Lane words up to the last word of lanes 1 and 2 (index 9,263)
+     - 9,264
+     - 9,263
+   * - Input, alignment and engine input registers, word buffer, ``table_done``
+     - 12
+     - 9,275
+   * - Table readout (64 addresses), four-way add, division, variance, limit,
+       blend and broadcast
+     - 95
+     - 9,370
+   * - Pass end and the mark on east lane 0
      - 3
-     - 9,234
-   * - Weak flag waits for the minimum of the last core word
-     - 3
-     - 9,237
-   * - Accumulate read, add and write, ``table_done``
-     - 3
-     - 9,240
-   * - Table readout, 64 addresses
-     - 64
-     - 9,304
-   * - Readout latency and four-way add
-     - about 6
-     - 9,310
-   * - Division, variance, limit and blend
-     - about 25
-     - 9,335
-   * - Broadcast and pass-end mark
-     - about 5
-     - 9,340
+     - 9,373
    * - Limit, first west word to the mark
      - 9,400
      -
 
-The pass therefore ends about 60 cycles inside the limit. Lanes 1 to 3 send
+The pass therefore ends 27 cycles inside the limit. Lanes 1 to 3 send
 their last LLR at cycle 9,231 + ``WINDOW`` + 9 (9,272 at ``WINDOW`` 32),
-well before the merge ends, so the mark waits for the merge alone. The
-timeline does not depend on ``WINDOW`` because the flush is not waited for.
+well before the merge ends, so the mark waits for the merge alone. Because
+the merge waits for the flush words, the timeline grows by one cycle for
+each step of ``WINDOW``. The interface gives the mark's exact cycle for
+lanes that end at different times (section 4.4).
 A redetect pass follows the same timeline. A reestimate pass steps
 through the buffers at one lane index a cycle on every lane and follows it
 too, counted from the first buffer read.
@@ -796,11 +789,12 @@ No stage can be added to the path without a change to that limit.
 13.7 Pass budget
 ----------------
 
-The last core sample is presented at cycle 9,231 and every lane's last
-core sample is accumulated by about cycle 9,240. With about 100 cycles of
-merge, the mark is sent near cycle 9,340, about 60 cycles inside the limit
-of 9,400. A merge that waited for the flush would start ``WINDOW`` cycles
-later and spend more than half of that margin at ``WINDOW`` 32.
+The last core sample is presented at cycle 9,231, but each engine's
+``table_done`` also waits for the flush words to leave its word buffer, so
+the last tables are done at about cycle 9,275, 12 cycles after the last
+words of lanes 1 and 2. With 98 cycles from there through the merge, the
+mark is sent at cycle 9,373, 27 cycles inside the limit of 9,400 at
+``WINDOW`` 32 (section 4).
 
 13.8 Size and die area
 ----------------------
