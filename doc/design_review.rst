@@ -133,7 +133,9 @@ workloads, and the project's own checks on the final layouts.
        ``WINDOW`` 32.
      - Lesser
      - The merge starts when every lane's last core sample is
-       accumulated.
+       accumulated. As built, ``table_done`` also waits for the word
+       buffer to run empty, flush words included, and the pass still ends
+       at 9,373 cycles, 27 inside the limit (specification section 13.7).
      - Goal bench_pass_cycles
      - passed: 9,373 cycles
    * - L3
