@@ -200,3 +200,66 @@ workloads, and the project's own checks on the final layouts.
        (interface, section 5.2).
      - ``packets``
      - passed in the testbench
+
+2 Surviving mutants
+===================
+
+Each mutant that survives the testbench was worked through the interface
+to find a legal use that shows it at the ports. The runs added for the
+others are listed in the release 1.3 record. The mutants below change no
+port in any legal use, so they stay survivors of the locked draw. The
+numbers are those of the sign-off consoles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no legal use sees it
+   * - top 3
+     - ``~rst_n_sync`` inverted in the enable of the buffer BIST's clock
+       gate
+     - A reset during a march still reaches the controller at its first
+       edge, because the grant or the busy flag is high then. The other
+       extra or missing edges fall while the grant is low and change only
+       the controller's flags, address, element and expected data, which
+       the next start reloads. The buffers ignore the BIST port while the
+       grant is low, and the MBIST controller reads done and fail only in
+       a march that it started, after the buffer has cleared them.
+   * - top 16
+     - Test mode stuck at 0 on the B pin of chain 12's scan output gate
+     - The A pin is engine 2's first scan output, which the engine's RTL
+       ties low because chains are stitched after synthesis. The RTL's
+       ``scan_out[12]`` is 0 with or without the mutant, and only the
+       stitched netlist carries chain data there (scan shift check).
+   * - top 18
+     - ``~word_first`` stuck at 1 in engine 1's core end
+     - It adds a core end only at a first word that is not a core word
+       while ``previous_core_q`` is set. Every lane 1 run ends with 32
+       flush words, the mark waits for them, and the next pass cannot
+       start before the mark. A pass is left early only through
+       ``rst_n``, which clears the register in either mode.
+   * - top 28
+     - Engine 0's reset synchronizer with its first stage stuck at 1
+     - Engine 0 leaves reset one edge before the rest. At that edge every
+       input of engine 0 comes from a top register still in reset, and its
+       registers keep their reset values, except ``lane_ready_q``. The top
+       uses that only ANDed with the other engines' into the west input's
+       ready register, which waits for the top's own release, so the
+       first word is still accepted at the fifth edge.
+   * - top 106
+     - ``inflight_q`` stuck at 1 in the load condition of buffer 1's
+       next-word register
+     - The register then reloads the SRAM's output while a word is held
+       and no read is in flight. That output moves only on a prefetch read,
+       a write-back after a pop, or BIST, and the next-word valid flag is
+       0 in each of those cases, so the reloaded value is never used.
+   * - engine 4
+     - The BIST write enable of table 0 stuck at 1
+     - While the grant is held, table 0 is written in every cycle. In a
+       march read cycle it writes the value that the element's own write
+       puts there a cycle later, and the macro returns the old word, so
+       every read, done and fail are unchanged. Other extra writes change
+       only contents that a pass invalidates at its first sample, and the
+       grant is never held during a pass.
