@@ -505,6 +505,15 @@ clock moves no register, a pass that is stopped with ``clk`` low and taken
 through test mode without a scan clock edge continues unchanged when
 ``test_mode`` returns low and ``clk`` restarts.
 
+The west lanes open only when the top and all four engines are out of
+reset, and in test mode each group leaves reset at the edges of its own scan
+clock. After a test-mode reset, a word presented at a rising edge of
+``scan_clk_top`` is ignored unless it is the third or a later such edge with
+``rst_n`` high and every engine has had a rising edge of its scan clock with
+``rst_n`` high before it. Capture pulses of ``scan_clk_top`` alone therefore
+never start a packet. In func mode the engines are ready before the top's own
+release, so section 8.1 applies.
+
 To return to func mode after a test-mode reset, ``rst_n`` is held low while
 ``test_mode`` falls and is then released with ``clk`` running. The west
 lanes accept a packet from the fifth rising edge of ``clk`` after ``rst_n``
