@@ -299,12 +299,11 @@ top-early: engine-views $(TOP_BUILD)/synth/synth.v
 engine-ci: engine-place engine-checks engine-equiv
 
 # The testbench, its coverage and, at the engine, its mutants, each level in
-# a folder of its own. The top's mutant check holds two proofs of about
-# 22.5 GB that fit in memory only one after the other, which takes the
-# sign-off command's single core: the top's function check took 69 minutes
-# so (record release_1_2.rst). CI leaves the mutants to the top's whole runs
-# in make signoff, which take one core (SIGNOFF_JOBS_NAME in
-# scripts/signoff.mk).
+# a folder of its own. The top's mutant check builds two models of about
+# 23 GB that fit in memory only one after the other, which takes the
+# sign-off command's single core, and the top's function check then took
+# 69 minutes (record release_1_2.rst). CI leaves the top's mutants to its
+# two whole runs in make signoff (SIGNOFF_JOBS_NAME in scripts/signoff.mk).
 FUNCTION_CHECKS_$(ENGINE) := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_$(TOP)    := lock,design,bench,coverage
 
