@@ -20,12 +20,14 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block's figures come from release 1.2 (section 10): the ``make
-signoff`` of commit ``8c554d9``, which built both levels to GDS and ran the
+The block's figures come from release 1.3 (section 10): the ``make
+signoff`` of commit ``70f91a0``, which built both levels to GDS and ran the
 sign-off command under its release bars on each level in both workloads
-and the project's own checks on the final layouts. The hand-off views, IR
-maps, shift and port hold reports and instance counts were made from the
-same layouts. The run is recorded in the project's run records.
+and the project's own checks on the final layouts. Release 1.3 changed the
+testbench and the order of the sign-off runs, and its layouts equal those
+of release 1.2 (commit ``8c554d9``), from which the hand-off views, IR
+maps, shift and port hold reports and instance counts were made. Both runs
+are recorded in the project's run records.
 
 2 Placement
 ===========
@@ -537,7 +539,7 @@ counts beside them.
 10 Open items
 =============
 
-Release 1.2 is signed off: both levels gave SIGNOFF PASS under the
+Release 1.3 is signed off: both levels gave SIGNOFF PASS under the
 release bars in the functional and the shift workload, and nothing is
 pending. What passes with the least room is listed below.
 
@@ -564,4 +566,4 @@ pending. What passes with the least room is listed below.
        mean clock arrival, as the budgets state (section 2); the block
        keeps the figures given beyond that.
 
-Figures of the layout in sections 2, 3, 9 and 10 come from release 1.2.
+Figures of the layout in sections 2, 3, 9 and 10 come from release 1.2, whose layouts release 1.3 rebuilt unchanged.

@@ -250,6 +250,24 @@ the stage does not give.
      - 0
      - 0
      - 61,380 um² die, 74.0%
+   * - release_1_3 (engine runs)
+     - engine
+     - make signoff, whole runs under the release bars, func and shift
+     - +50.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 54.4%
+   * - release_1_3 (top runs)
+     - top
+     - make signoff as one command, whole runs under the release bars at one core, func and shift side by side
+     - +94.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 61,380 um² die, 74.0%
 
 2 Records
 =========
@@ -259,10 +277,12 @@ engine_place.rst, engine_route.rst, top_place.rst, top_route.rst,
 power_grid.rst, first_pass.rst, rtl_freeze.rst, closure.rst (builds A to
 C), release_1_0.rst, release_1_1.rst (builds D0, D and E, the top's
 mutant check run alone with ``-j 1``, the ``--record`` runs on build D, and
-the run of release 1.1) and release_1_2.rst (builds F0 and F, the top's
+the run of release 1.1), release_1_2.rst (builds F0 and F, the top's
 function check at one core, the engine's run under the release bars on
 release 1.1's layout, and the run of release 1.2, with the port hold
-tables port_hold_1_1.txt and port_hold.txt). The sign-off runs' console
+tables port_hold_1_1.txt and port_hold.txt) and release_1_3.rst (the
+surviving mutants, the mutant checks' proofs and memory, and the run of
+release 1.3). The sign-off runs' console
 lines of the latest release are in
 signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their

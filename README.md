@@ -11,46 +11,45 @@ hardened segment engines (`castres_engine`, placed as `u_engine0` to
 
 ![Routed top: sample buffers in the west bank, 2 by 2 engines, merge hub at the channel crossing](runs/castres_rte_final.png)
 
-**Release 1.2: commit `8c554d9`, signed off: every sign-off run gave SIGNOFF PASS.** Its `make signoff` started
-from a clean checkout with an empty build folder on this machine with swap
-off (47 GB, no swap file), and every whole sign-off run applied the sign-off
-command's release bars (`--release`; record `runs/release_1_2.rst`):
+**Release 1.3: commit `70f91a0`, signed off: every sign-off run gave SIGNOFF PASS.** Its `make signoff` ran as one command to its end, from a
+clean checkout with an empty build folder on this machine with swap off
+(47 GB, no swap file), in 183 minutes, at a peak of 34.3 GB resident.
+Every whole sign-off run applied the sign-off command's release bars
+(`--release`; record `runs/release_1_3.rst`):
 
 - `castres_engine`, func and shift: SIGNOFF PASS under the release bars,
-  28 checks passed each.
+  28 checks passed each (11 and 10 minutes).
 - `castres_rte`, func: SIGNOFF PASS under the release bars, 31 checks
-  passed (160 minutes at one core).
+  passed (138 minutes at one core).
 - `castres_rte`, shift: SIGNOFF PASS under the release bars, 31 checks
-  passed (153 minutes at one core).
-- The project's own checks: 7 of 7 pass (flat timing, clock targets, scan chains, scan
-  shift, reset state, layout targets, MBIST), and each of their 7 negative
-  tests fails as intended.
+  passed (138 minutes at one core, beside the func run from its 21st
+  minute).
+- The project's own checks: 7 of 7 pass (flat timing, clock targets, scan
+  chains, scan shift, reset state, layout targets, MBIST), and each of
+  their 7 negative tests fails as intended.
 
-The top's whole runs take one core (`-j 1`), so that the mutant check's
-two proofs of about 22.5 GB run one after the other and fit in memory.
-They then took 160 and 153 minutes, and the release could not wait for
-`make signoff` to reach the top's shift run after its func run: `make` was
-stopped 91 minutes into the top's func run, once that run had passed its
-proofs, and the top's shift run (the make rule's command line) and the own
-checks (`make -k signoff-own`, `signoff-negative`, `signoff-summary`) were
-started by hand beside the func run's last hour. The record gives the
-times of each part.
+Since release 1.2 (`8c554d9`, record `runs/release_1_2.rst`): five of the
+eleven mutants that survived release 1.2 are caught by checks added to
+existing runs (the pass-end mark's cycle, interface section 4.4; soft
+outputs from deep exchange positions; patterns with one strong sample),
+and the other six are listed in the design review with the reason why no
+legal use sees them. The engine's mutant score rose from 27 to 29 of 30
+and 19 to 20 of 20, the top's control score from 17 to 19 of 20. The top's
+shift run now starts as soon as its func run has built the mutant check's
+two models of about 23 GB, so `make signoff` ran as one command in 183
+minutes, 3 over the aim of three hours, instead of about 5.7 hours. The layouts are those of release 1.2 (byte-identical
+DEFs), so its hand-off views and reports stand.
 
-Since release 1.1 (`55a6c43`, record `runs/release_1_1.rst`): the top's
-last hold repair runs at FF alone with the routed wires read before the
-constraints, as sign-off times the port budgets, so the 16 ps allowance on
-the west inputs is gone and every port of the top holds +19.3 ps or more at
-FF in every mode (was +1.4 ps at `scan_in[24]`); `make signoff` applies
-the release bars and needs no swap; CI runs the top's bench and coverage
-but leaves its mutants to `make signoff` (below); the netlist benches share
-one harness, and the shift-gap verdict names the resolution it judges at.
+After release 1.3, two checks were added for a second draw of the
+engine's mutants (seed 7: 26 of 30 on the release testbench, 28 of 30
+after them) and have passed CI, but no whole sign-off run yet.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of release 1.2 on
-commit `8c554d9` (consoles in `runs/signoff_*.txt`, own checks in
-`runs/own_checks.txt`) or from the deliverables made on its layouts, unless
-its row names another run.
+Every figure below comes from the `make signoff` run of release 1.3 on
+commit `70f91a0` (consoles in `runs/signoff_*.txt`, own checks in
+`runs/own_checks.txt`) or from the deliverables made on the same layouts
+in release 1.2, unless its row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,8 +69,8 @@ its row names another run.
 | Channels | at most 12 um | 11.92 um at most | own checks |
 | Outline | about 1.6:1, die at most 61,380 um2 | 310 x 198 um, 61,380 um2 (1.57:1) | sign-off runs |
 | Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | sign-off runs |
-| Coverage | 90% of lines and branches | engine RTL 100% of lines, 99.5% of branches; whole RTL 100% and 100% | sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | sign-off runs |
+| Coverage | 90% of lines and branches | engine RTL 100% of lines and branches; whole RTL 100% and 100% | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control (release bars 85% and 70%) | engine 29 of 30 and 20 of 20; top 26 of 30 and 19 of 20; six survivors that no legal use sees (design review, section 2) | sign-off runs |
 
 The shift hold reports of both levels and of flat timing at SS and FF are
 excerpted in `runs/shift_hold/`, the IR maps of both rails in both
@@ -86,7 +85,7 @@ of both levels, frozen at its last change (`d453fd9`, the reset
 synchronizer's bypass as one kit cell, see `runs/closure.rst`); constraints
 for both levels in the four modes, with the reset exceptions through the
 synchronizers' clear pins alone and no allowance in the port budgets; both
-levels routed and filled to GDS; SIGNOFF PASS of both levels in the functional and the shift workload under the release bars (release 1.2; the top's shift run and the own checks started by hand, see above); static IR in both
+levels routed and filled to GDS; SIGNOFF PASS of both levels in the functional and the shift workload under the release bars, from one `make signoff` (release 1.3); static IR in both
 workloads at both levels; flat timing, skew, shift gaps, chains, scan
 shift, the four-state reset run, the MBIST run on the final netlists and
 the layout targets by the project's own scripts, each seen to fail once on
@@ -94,13 +93,17 @@ a bad input; the hand-off views (`make handoff`), IR maps, shift hold and
 port hold reports and instance counts; the integration notes
 (`doc/integration.rst`).
 
-Open: nothing is in `signoff/pending` or `tb/pending`. `make signoff` has not yet run as one command to its end with the top's runs at one core (above). Not
-closed and written down: the insertion correlation term (-0.65 ps at SS,
+Open: nothing is in `signoff/pending` or `tb/pending`. Not closed and
+written down: `make signoff` took 183 minutes against an aim of three hours,
+because the top's whole runs keep one core (below); six mutants of the
+locked draw and three of the draw of seed 7 survive, each with the reason
+why no legal use sees it (design review, section 2; record release 1.3); the insertion correlation term (-0.65 ps at SS,
 -0.10 ps at FF) that the top's shift balance adds was traced to the
 engine's first clock wire at the boundary between the top and the engine's
 view, but not modelled (`runs/release_1_2.rst`, section 1.4); the shift
 gaps meet 1 ns only at the check's 1 ps resolution; CI does not run the
-top's mutant check (below).
+top's mutant check (below); the two checks added after release 1.3 have
+had no whole sign-off run.
 
 ## Use
 
@@ -112,27 +115,29 @@ It runs the engine's flow through global placement with its checks and the
 equivalence proof, writes the engine's views, runs the sign-off command's
 early check at both levels, and runs the testbench and its coverage at both
 levels and the engine's mutants through the sign-off command. On this
-machine with swap off `.ci/run` took 4 minutes 53 seconds from a clean
-clone of `b2d0d0a` at a peak of 18.3 GB resident (record, section 3).
+machine with swap off `.ci/run` took 4.6 minutes from a clean clone of
+`54637cf` at a peak of 19.1 GB resident (record release 1.3, section 5).
 
-The top's mutant check is left out of CI. It holds two proofs of about
-22.5 GB, which the sign-off command runs side by side unless it has one
+The top's mutant check is left out of CI. It builds two models of about
+23 GB, which the sign-off command builds side by side unless it has one
 core, and side by side they do not fit in a machine of 48 GB without swap.
-At one core the top's function check took 69 minutes where CI took 22 to
-25 with a swap file; the check runs in both of the top's whole runs of
-every `make signoff` instead.
+At one core the top's function check took 69 minutes; the check runs in
+both of the top's whole runs of every `make signoff` instead.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs the
 sign-off command under the release bars on each level in both workloads
 (`signoff run signoff/NAME.toml -D workload=func --release`, or `=shift`;
 the top's with `-j 1`), and then the project's own checks and their
 negative tests, the MBIST run on the final netlists among them. It needs
-no swap: the top's runs, at one core with nothing beside them, keep its two
-proofs apart. Its parts took, on this machine with swap off: both levels to
-GDS and the engine's two runs 28 minutes, the top's func and shift runs
-160 and 153 minutes, the own checks and negative tests 3 minutes, about
-5.7 hours in all; the peak resident memory was 29.6 GB and no step
-used swap (record, section 3). On the final
+no swap. The top's runs take one core, so that each mutant check builds
+its two models one after the other, and the top's shift run starts when
+its func run has built them. On this machine with swap off it took
+183 minutes from a clean checkout: both levels to GDS in 17 minutes, the
+engine's runs 11 and 10, the top's func and shift runs 138 and 138
+minutes side by side after the func run's first 21, the own checks and
+negative tests 2; the peak resident memory was 34.3 GB, with CI and a
+second draw of the engine's mutants beside it for 12 of those minutes
+(record release 1.3, section 4). On the final
 layouts, `make handoff` writes the hand-off views (GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF a corner and SDC a mode, with a manifest) into
 `build/handoff/`, `make ir-maps` draws the IR maps from the sign-off runs,
