@@ -218,6 +218,11 @@ command's default cores.
 4 make signoff
 ==============
 
+Before it, the gate simulation of the new testbench was run on release
+1.2's final netlists (``signoff run ... --only gatesim -j 6`` at both
+levels, 23:21 to 23:28 UTC on ``353cbac``): 24 of 24 items passed at each
+level, so the longer runs hold on the netlists too.
+
 ``make signoff`` ran on a clean clone of ``70f91a0`` with an empty build
 folder, swap off (``swapon`` lists nothing; 47 GB), sampled every 3 s by
 ``memory_profile.py`` (excerpt in ``memory_make_signoff_1_3.txt``). It
