@@ -289,8 +289,9 @@ $(TOP_BUILD)/checks/constraints_%.rpt: $(TOP_BUILD)/synth/synth.v $(TOP_SDC_DIR)
 engine-early: $(ENGINE_BUILD)/3_place.def
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_BUILD)/3_place.def
 
-top-early: engine-views $(TOP_BUILD)/synth/synth.v
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/synth.v
+# The released top's early run takes its ECO's synthesized netlist.
+top-early: engine-views $(TOP_ECO_BUILD)/synth/synth.v $(TOP_ECO_BUILD)/design.json
+	signoff run $(SIGNOFF_CONFIG_$(TOP)) --early $(TOP_ECO_BUILD)/synth/synth.v
 
 # ---------------------------------------------------------------------------
 # What CI runs
@@ -308,7 +309,10 @@ FUNCTION_CHECKS_$(ENGINE) := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_$(TOP)    := lock,design,bench,coverage
 
 function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS_$*) --out build/signoff/$*.function
+	signoff run $(or $(SIGNOFF_CONFIG_$*),signoff/$*.toml) --only $(FUNCTION_CHECKS_$*) --out build/signoff/$*.function
+
+# The top's bench runs on the patched sources of its ECO.
+function-$(TOP): top-eco-src
 
 ci: engine-ci engine-views engine-early top-early function-$(ENGINE) function-$(TOP)
 
@@ -316,6 +320,7 @@ clean-engine:
 	rm -rf $(ENGINE_BUILD)
 
 -include flow/castres_rte/rules.mk
+-include flow/castres_rte/function_eco.mk
 -include scripts/signoff.mk
 
 # Picture of the routed engine, drawn by the open viewer

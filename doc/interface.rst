@@ -242,7 +242,7 @@ The status word is given below.
    * - 2
      - A packet was dropped or a pass start refused since the previous status word
    * - 3
-     - The merge kept the previous target of at least one pattern (zero count or variance above the limit)
+     - The merge kept the previous target of at least one pattern (merged count below 4, or variance above the limit)
    * - 4
      - Always 0
 

@@ -56,7 +56,11 @@ count c, the sum s and the sum of squares q. Then
 
   variance16 = square16 - mean4², limited to 0 .. 65535
 
-The pattern keeps its target t when c = 0 or variance16 > ``VARIANCE_LIMIT``.
+The pattern keeps its target t when c < ``MIN_COUNT`` or variance16 >
+``VARIANCE_LIMIT``. ``MIN_COUNT`` is 4, a constant of the top and not a
+configuration field: with one to three samples the mean's error is of the
+order of the correction that the blend applies, so the target would follow
+the noise of a few samples. (Up to release 1.3 the rule was c = 0.)
 Otherwise the new target is
 
   t' = t + ((mean4 - t) >>> BLEND_SHIFT)

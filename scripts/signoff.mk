@@ -378,6 +378,8 @@ SIGNOFF_JOBS_$(ENGINE) ?=
 SIGNOFF_JOBS_$(TOP)    ?= 1
 signoff_jobs = $(if $(SIGNOFF_JOBS_$(1)),-j $(SIGNOFF_JOBS_$(1)))
 
+# A level's configuration is signoff/LEVEL.toml unless SIGNOFF_CONFIG_LEVEL
+# names another; the top's is its ECO's (flow/castres_rte/function_eco.mk).
 # Each run applies the release bars (--release): a whole run under them
 # makes every check of a plain run, and fails as well on anything open in
 # the pending lists, so one run a level and workload serves both.
@@ -387,7 +389,7 @@ $(OWN)/runs/$(1)-$(2).status: $(3) FORCE
 	mkdir -p $$(@D)
 	$(4)
 	touch $(OWN)/runs/$(1)-$(2).started
-	signoff run signoff/$(1).toml -D workload=$(2) --release $$(call signoff_jobs,$(1)) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
+	signoff run $(or $(SIGNOFF_CONFIG_$(1)),signoff/$(1).toml) -D workload=$(2) --release $$(call signoff_jobs,$(1)) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
 	tail -n 1 $(OWN)/runs/$(1)-$(2).log
 endef
 

@@ -1,0 +1,139 @@
+# ---------------------------------------------------------------------------
+# function_eco.mk : functional ECO of the routed top
+# ---------------------------------------------------------------------------
+
+# The base top (build/castres_rte) is built from rtl/ as released in 1.3 and
+# stays untouched. The change, RTL and testbench alike, is a patch under
+# eco/ that is applied to a copy of rtl/, model/ and tb/; the copy is
+# synthesized, the registers whose logic changed are found, and their new
+# cones are patched into the base top's final database.
+TOP_ECO_BUILD  := build/$(TOP)_eco
+TOP_ECO_SRC    := $(TOP_ECO_BUILD)/src
+TOP_ECO_PATCH  := eco/min_count.patch
+TOP_ECO_STAMPS := $(TOP_ECO_BUILD)/stamps
+TOP_ECO_RTL    := $(TOP_RTL:%=$(TOP_ECO_SRC)/%)
+ECO_SCRIPTS    := scripts/eco
+
+ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(FLOW_HOME)/platforms/asap7/lef/$(TOP_MACROS).lef $(ENGINE_LEF)
+ECO_LIBERTY := $(foreach vt,$(FLAVOURS),$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz))
+
+.PHONY: top-eco top-eco-src top-eco-synth top-eco-gds
+
+top-eco:       $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/design.json
+top-eco-src:   $(TOP_ECO_SRC)/applied $(TOP_ECO_BUILD)/design.json
+top-eco-synth: $(TOP_ECO_BUILD)/synth/synth.v
+top-eco-gds:   $(TOP_ECO_BUILD)/final.gds
+
+$(TOP_ECO_STAMPS) $(TOP_ECO_BUILD)/synth:
+	mkdir -p $@
+
+$(TOP_ECO_STAMPS)/%.sum: stamp-always | $(TOP_ECO_STAMPS)
+	$(call top_stamp,$@,$(filter-out stamp-always $(TOP_ECO_STAMPS),$^))
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+
+ECO_SOURCES := $(shell find rtl model tb -type f 2>/dev/null | sort)
+
+$(TOP_ECO_STAMPS)/src.sum: $(ECO_SOURCES) $(TOP_ECO_PATCH)
+
+# The patch must apply exactly, without fuzz or offset.
+$(TOP_ECO_SRC)/applied: $(TOP_ECO_STAMPS)/src.sum
+	rm -rf $(TOP_ECO_SRC)
+	mkdir -p $(TOP_ECO_SRC)
+	cp -r rtl model tb $(TOP_ECO_SRC)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $$(realpath $(TOP_ECO_SRC)) < $(TOP_ECO_PATCH) > $@.log
+	! grep -q -i 'offset\|fuzz\|hunk.*failed' $@.log
+	mv $@.log $@
+
+$(TOP_ECO_RTL): $(TOP_ECO_SRC)/applied ;
+
+# The sign-off configuration's design: design.json with its RTL, model and
+# testbench taken from the patched copy
+$(TOP_ECO_BUILD)/design.json: design.json $(TOP_ECO_SRC)/applied $(ECO_SCRIPTS)/design_copy.py
+	python3 -B $(ECO_SCRIPTS)/design_copy.py --design design.json --prefix $(TOP_ECO_SRC)/ --output $@
+
+# ---------------------------------------------------------------------------
+# Synthesis of the changed RTL
+# ---------------------------------------------------------------------------
+
+$(TOP_ECO_BUILD)/synth/files.f: $(TOP_ECO_SRC)/applied | $(TOP_ECO_BUILD)/synth
+	printf '%s\n' $(TOP_ECO_RTL) > $@
+
+$(TOP_ECO_STAMPS)/synth.sum: $(TOP_ECO_BUILD)/synth/files.f $(TOP_ECO_RTL) $(TOP_SDC) tools/synth.tcl $(ENGINE_VIEW)
+
+$(TOP_ECO_BUILD)/synth/synth.v: $(TOP_ECO_STAMPS)/synth.sum
+	$(call synthesize,$(TOP),$(TOP_ECO_BUILD)/synth,$(TOP_SDC_DIR)/impl.sdc,$(TOP_ECO_BUILD)/synth/files.f,$(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib) $(ENGINE_VIEW))
+
+# ---------------------------------------------------------------------------
+# Changed points and their cones
+# ---------------------------------------------------------------------------
+
+# Every register, macro and output whose logic differs between the two
+# syntheses
+$(TOP_ECO_STAMPS)/points.sum: $(TOP_BUILD)/synth/synth.v $(TOP_ECO_BUILD)/synth/synth.v \
+                              $(ECO_SCRIPTS)/changed_points.py $(ECO_SCRIPTS)/netlist.py
+
+$(TOP_ECO_BUILD)/7_function.points: $(TOP_ECO_STAMPS)/points.sum
+	python3 -B $(ECO_SCRIPTS)/changed_points.py --base $(TOP_BUILD)/synth/synth.v --new $(TOP_ECO_BUILD)/synth/synth.v \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --output $@.tmp > $(TOP_ECO_BUILD)/7_function.points.log 2>&1 \
+	  || { cat $(TOP_ECO_BUILD)/7_function.points.log; exit 1; }
+	mv $@.tmp $@
+	cat $(TOP_ECO_BUILD)/7_function.points.log
+
+$(TOP_ECO_STAMPS)/edits.sum: $(TOP_ECO_BUILD)/7_function.points $(TOP_BUILD)/synth/synth.v $(TOP_ECO_BUILD)/synth/synth.v \
+                             $(TOP_BUILD)/final.v $(ECO_SCRIPTS)/cone_patch.py $(ECO_SCRIPTS)/netlist.py
+
+$(TOP_ECO_BUILD)/7_function.edits: $(TOP_ECO_STAMPS)/edits.sum
+	python3 -B $(ECO_SCRIPTS)/cone_patch.py --base $(TOP_BUILD)/synth/synth.v --new $(TOP_ECO_BUILD)/synth/synth.v \
+	  --layout $(TOP_BUILD)/final.v --points $(TOP_ECO_BUILD)/7_function.points --lef $(ECO_LEFS) \
+	  --output $@.tmp > $(TOP_ECO_BUILD)/7_function.edits.log 2>&1 || { cat $(TOP_ECO_BUILD)/7_function.edits.log; exit 1; }
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Patched layout
+# ---------------------------------------------------------------------------
+
+$(TOP_ECO_STAMPS)/7_function.sum: $(TOP_ECO_BUILD)/7_function.edits $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+                                  $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) $(TOP_FLOW)/function_eco.tcl
+
+$(TOP_ECO_BUILD)/7_function.odb: $(TOP_ECO_STAMPS)/7_function.sum
+	EDITS=$(TOP_ECO_BUILD)/7_function.edits ECO_DIR=$(TOP_ECO_BUILD) \
+	  $(call layout,$(TOP_FLOW)/function_eco.tcl,$(TOP_ECO_BUILD)/7_function.log)
+$(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.v $(TOP_ECO_BUILD)/7_function.spef: $(TOP_ECO_BUILD)/7_function.odb ;
+
+$(TOP_ECO_STAMPS)/final_gds.sum: $(TOP_ECO_BUILD)/final.def $(ENGINE_GDS) $(ENGINE_LEF) $(TOP_FLOW)/gds.py
+
+$(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_STAMPS)/final_gds.sum
+	python3 $(TOP_FLOW)/gds.py --def $(TOP_ECO_BUILD)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --block $(ENGINE_GDS) \
+	  --allow-empty fake --output $@ > $(TOP_ECO_BUILD)/final.gds.log 2>&1 || { cat $(TOP_ECO_BUILD)/final.gds.log; exit 1; }
+
+# Picture of the patched top, with the new cells marked
+$(TOP_ECO_BUILD)/7_function.png: $(TOP_ECO_BUILD)/7_function.def $(TOP_FLOW)/images.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(TOP_ECO_BUILD) IMAGE_STAGE=7_function IMAGE_NAME=7_function IMAGE_SUPPLY=false \
+	  $(VIEWER) -no_init -no_splash -exit $(TOP_FLOW)/images.tcl > $(TOP_ECO_BUILD)/7_function.image.log 2>&1
+
+# ---------------------------------------------------------------------------
+# The released top
+# ---------------------------------------------------------------------------
+
+# Sign-off, the own checks, the reports and the hand-off take the patched
+# top; its sign-off runs keep the top's name. The base stays a
+# prerequisite of make signoff, as the start of the ECO and of [frozen].
+SIGNOFF_CONFIG_$(TOP) := signoff/$(TOP)_eco.toml
+SIGNOFF_TOP_DEF       := $(TOP_ECO_BUILD)/final.def
+SIGNOFF_FINAL         := $(ENGINE_BUILD)/final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/4_ir.rpt \
+                         $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/design.json
+HOLD_TOP_ODB          := $(TOP_ECO_BUILD)/7_function.odb
+HOLD_TOP_SPEF         := $(TOP_ECO_BUILD)/7_function.spef
+IR_DEF_$(TOP)         := $(TOP_ECO_BUILD)/final.def
+HANDOFF_TOP_DB        := $(TOP_ECO_BUILD)/7_function.odb
+HANDOFF_TOP_GDS       := $(TOP_ECO_BUILD)/final.gds
+HANDOFF_TOP_NETLIST   := $(TOP_ECO_BUILD)/final.v
+HANDOFF_CHANGE        := eco/min_count.patch
+SIZES_TOP_DEF         := $(TOP_ECO_BUILD)/final.def
+SIZES_TOP_SYNTH       := $(TOP_ECO_BUILD)/synth/synth.v
