@@ -31,6 +31,7 @@ TOP_BUILD    := build/$(TOP)
 TOP_SDC_DIR  := constraints/$(TOP)
 TOP_MODES    := func shift capture mbist
 TOP_MACROS   := fakeram7_2048x39
+TOP_ECO_BUILD := build/$(TOP)_eco
 
 # The engine is a hardened block at the top: its RTL stays out, and its
 # timing view at SS stands in for it.

@@ -6,8 +6,8 @@
 # stays untouched. The change, RTL and testbench alike, is a patch under
 # eco/ that is applied to a copy of rtl/, model/ and tb/; the copy is
 # synthesized, the registers whose logic changed are found, and their new
-# cones are patched into the base top's final database.
-TOP_ECO_BUILD  := build/$(TOP)_eco
+# cones are patched into the base top's final database. TOP_ECO_BUILD comes
+# from the Makefile.
 TOP_ECO_SRC    := $(TOP_ECO_BUILD)/src
 TOP_ECO_PATCH  := eco/min_count.patch
 TOP_ECO_STAMPS := $(TOP_ECO_BUILD)/stamps
@@ -19,7 +19,7 @@ ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
             $(FLOW_HOME)/platforms/asap7/lef/$(TOP_MACROS).lef $(ENGINE_LEF)
 ECO_LIBERTY := $(foreach vt,$(FLAVOURS),$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz))
 
-.PHONY: top-eco top-eco-src top-eco-synth top-eco-gds
+.PHONY: top-eco top-eco-src top-eco-synth top-eco-gds top-eco-images
 
 top-eco:       $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/design.json
 top-eco-src:   $(TOP_ECO_SRC)/applied $(TOP_ECO_BUILD)/design.json
@@ -103,7 +103,8 @@ $(TOP_ECO_STAMPS)/7_function.sum: $(TOP_ECO_BUILD)/7_function.edits $(TOP_BUILD)
 $(TOP_ECO_BUILD)/7_function.odb: $(TOP_ECO_STAMPS)/7_function.sum
 	EDITS=$(TOP_ECO_BUILD)/7_function.edits ECO_DIR=$(TOP_ECO_BUILD) \
 	  $(call layout,$(TOP_FLOW)/function_eco.tcl,$(TOP_ECO_BUILD)/7_function.log)
-$(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.v $(TOP_ECO_BUILD)/7_function.spef: $(TOP_ECO_BUILD)/7_function.odb ;
+$(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.v $(TOP_ECO_BUILD)/7_function.spef \
+  $(TOP_ECO_BUILD)/7_function.before.timing.rpt $(TOP_ECO_BUILD)/7_function.after.timing.rpt: $(TOP_ECO_BUILD)/7_function.odb ;
 
 $(TOP_ECO_STAMPS)/final_gds.sum: $(TOP_ECO_BUILD)/final.def $(ENGINE_GDS) $(ENGINE_LEF) $(TOP_FLOW)/gds.py
 
@@ -112,10 +113,13 @@ $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_STAMPS)/final_gds.sum
 	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --block $(ENGINE_GDS) \
 	  --allow-empty fake --output $@ > $(TOP_ECO_BUILD)/final.gds.log 2>&1 || { cat $(TOP_ECO_BUILD)/final.gds.log; exit 1; }
 
-# Picture of the patched top, with the new cells marked
-$(TOP_ECO_BUILD)/7_function.png: $(TOP_ECO_BUILD)/7_function.def $(TOP_FLOW)/images.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(TOP_ECO_BUILD) IMAGE_STAGE=7_function IMAGE_NAME=7_function IMAGE_SUPPLY=false \
-	  $(VIEWER) -no_init -no_splash -exit $(TOP_FLOW)/images.tcl > $(TOP_ECO_BUILD)/7_function.image.log 2>&1
+# Pictures of the patched top and of its new cells, by the open viewer
+top-eco-images: $(TOP_ECO_BUILD)/7_function.png
+
+$(TOP_ECO_BUILD)/7_function.png: $(TOP_ECO_BUILD)/7_function.odb $(TOP_FLOW)/eco_images.tcl
+	QT_QPA_PLATFORM=offscreen ECO_DIR=$(TOP_ECO_BUILD) EDITS=$(TOP_ECO_BUILD)/7_function.edits \
+	  $(VIEWER) -no_init -no_splash -exit $(TOP_FLOW)/eco_images.tcl > $(TOP_ECO_BUILD)/7_function.image.log 2>&1
+$(TOP_ECO_BUILD)/7_function.def: $(TOP_ECO_BUILD)/7_function.odb ;
 
 # ---------------------------------------------------------------------------
 # The released top

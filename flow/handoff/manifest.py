@@ -13,6 +13,7 @@ import textwrap
 TITLE = "Castres-RTE hand-off views"
 MANIFEST = "MANIFEST.txt"
 FILES_HEADING = "Files"
+CHANGE_HEADING = "Functional change"
 INPUTS_HEADING = "Inputs"
 NOTES_HEADING = "Notes"
 SHA256 = re.compile(r"^[0-9a-f]{64}$")
@@ -164,6 +165,20 @@ def git(*arguments):
     return result.stdout
 
 
+def change_lines(path):
+    """The description that heads a change's patch, and the patch's checksum"""
+    description = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith(("diff ", "--- ")):
+            break
+        description.append(line)
+    while description and not description[-1].strip():
+        description.pop()
+    if not description:
+        sys.exit(f"{path} has no description ahead of its diff")
+    return description + ["", f"The change is the patch {path} (SHA-256 {sha256(path)}) on the RTL and testbench."]
+
+
 def heading(lines, title):
     lines += ["", title, "-" * len(title), ""]
 
@@ -192,6 +207,10 @@ def write(arguments):
         lines += [f"{'':<10} {change}" for change in changes]
     else:
         lines.append(f"{'Work tree':<10} clean")
+
+    if arguments.change:
+        heading(lines, CHANGE_HEADING)
+        lines += change_lines(arguments.change)
 
     heading(lines, FILES_HEADING)
     lines.append("Each hand-off file is listed below with its size in bytes and its SHA-256.")
@@ -293,6 +312,7 @@ def main():
     writer.add_argument("--estimate", default="", help="corner whose Liberty is an estimate")
     writer.add_argument("--inputs", nargs="+", required=True)
     writer.add_argument("--sdc-corner", required=True, help="corner of the mode constraints' session")
+    writer.add_argument("--change", default="", help="patch of a functional change, headed by its description")
 
     checker = commands.add_parser("check")
     checker.add_argument("--folder", required=True)
