@@ -187,7 +187,8 @@ workloads, and the project's own checks on the final layouts.
      - Serious
      - ``MERGE_MODE`` selects strong entries alone or strong and weak
        together, and a pattern with a count of 0 keeps its target
-       (specification, section 2.2, status bit 3).
+       (specification, section 2.2, status bit 3). From release 1.4 a
+       pattern with a count below 4 keeps its target.
      - ``config``, ``extremes``
      - passed in the testbench
    * - S4

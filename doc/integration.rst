@@ -20,7 +20,7 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block's figures come from release 1.3 (section 10): the ``make
+The block's figures come from release 1.3 (section 11): the ``make
 signoff`` of commit ``70f91a0``, which built both levels to GDS and ran the
 sign-off command under its release bars on each level in both workloads
 and the project's own checks on the final layouts. Release 1.3 changed the
@@ -253,7 +253,7 @@ The block was timed with 30 ps of setup and 8 ps of hold uncertainty on
 ``clk``, and 150 ps and 8 ps on the scan clocks and ``tck``. Its five
 trees are balanced to one insertion delay, so a difference between the
 chip's paths to the five scan clock pins of one instance narrows a shift
-gap one for one. The narrowest gap is already under 1 ns (section 10), so
+gap one for one. The narrowest gap is already under 1 ns (section 11), so
 those five paths must be matched as closely as the chip allows.
 
 5 Reset
@@ -536,7 +536,45 @@ engine holds 21,123, the top's own logic 18,063, and the 12 SRAM macros
 count once each. ``make sizes`` writes the full table with the synthesized
 counts beside them.
 
-10 Open items
+10 Functional ECO
+=================
+
+Release 1.4 changes the merge as an ECO on the routed top of release 1.3:
+a pattern whose merged count is below 4 keeps its target, where release
+1.3 kept only a pattern with a count of 0 (specification, section 2.2;
+interface, section 4, status bit 3). The engines, the outline, the pins,
+the clock tree and every placed cell of release 1.3 stay as they were.
+
+The RTL, the reference model and the testbench of release 1.3 stay
+unchanged in ``rtl/``, ``model/`` and ``tb/``, so that ``make`` still
+builds release 1.3's top byte for byte in ``build/castres_rte``. The change
+is one patch, ``eco/min_count.patch``, headed by its description, which
+``make`` applies without fuzz to a copy of those three folders in
+``build/castres_rte_eco/src``. The released RTL is that copy, and the
+sign-off configuration of the released top
+(``signoff/castres_rte_eco.toml``) takes its design description from it.
+
+The ECO stage (``make top-eco``) runs in these steps:
+
+1. Synthesis of the patched RTL with the base's script and constraints.
+2. Every register, macro and output port input of the two syntheses is
+   compared. Where the cones differ in structure, an SMT solver decides
+   whether their logic differs over the registers' and ports' values.
+3. For each changed input, the new cone is copied into the base top's
+   final database down to the first nets that the base also has and that
+   the layout still drives from the same cell. Gates of the old cone that
+   are left without loads are removed.
+4. The new cells are placed where they connect, with every start cell
+   locked, and their nets and the nets that lost a pin are routed again
+   incrementally. Fill is added to the gaps, and the GDS is merged as for
+   the base.
+
+The sign-off configuration adds a ``[frozen]`` table that holds ports,
+pins, pin order, outline, placement and clock tree to the base top, with
+the removed gates as its only exceptions, and the equivalence check
+compares the patched layout with the synthesis of the patched RTL.
+
+11 Open items
 =============
 
 Release 1.3 is signed off: both levels gave SIGNOFF PASS under the
