@@ -97,6 +97,8 @@ $(TOP_ECO_BUILD)/7_function.edits: $(TOP_ECO_STAMPS)/edits.sum
 # Patched layout
 # ---------------------------------------------------------------------------
 
+$(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
+
 $(TOP_ECO_STAMPS)/7_function.sum: $(TOP_ECO_BUILD)/7_function.edits $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
                                   $(TOP_SETUP) $(TOP_SDC) $(ENGINE_LIBS) $(TOP_FLOW)/function_eco.tcl
 
