@@ -19,7 +19,7 @@ ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
             $(FLOW_HOME)/platforms/asap7/lef/$(TOP_MACROS).lef $(ENGINE_LEF)
 ECO_LIBERTY := $(foreach vt,$(FLAVOURS),$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz))
 
-.PHONY: top-eco top-eco-src top-eco-synth top-eco-gds top-eco-images
+.PHONY: top-eco top-eco-src top-eco-synth top-eco-gds top-eco-images top-eco-bench-negative
 
 top-eco:       $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/design.json
 top-eco-src:   $(TOP_ECO_SRC)/applied $(TOP_ECO_BUILD)/design.json
@@ -143,3 +143,25 @@ HANDOFF_TOP_NETLIST   := $(TOP_ECO_BUILD)/final.v
 HANDOFF_CHANGE        := eco/min_count.patch
 SIZES_TOP_DEF         := $(TOP_ECO_BUILD)/final.def
 SIZES_TOP_SYNTH       := $(TOP_ECO_BUILD)/synth/synth.v
+
+# ---------------------------------------------------------------------------
+# The patched testbench on release 1.3's RTL
+# ---------------------------------------------------------------------------
+
+# The runs that the change touches must fail with the merge hub of release
+# 1.3 in place of the patched one, and with the patched one they pass in
+# the bench (CI's function check of the top).
+TOP_ECO_NEGATIVE := $(TOP_ECO_BUILD)/negative
+ECO_CHANGED_RUNS := extremes config
+
+top-eco-bench-negative: $(TOP_ECO_SRC)/applied
+	rm -rf $(TOP_ECO_NEGATIVE)
+	mkdir -p $(TOP_ECO_NEGATIVE)
+	cp -r $(TOP_ECO_SRC)/rtl $(TOP_ECO_SRC)/model $(TOP_ECO_SRC)/tb $(TOP_ECO_NEGATIVE)/
+	cp rtl/top/castres_merge_hub.sv $(TOP_ECO_NEGATIVE)/rtl/top/
+	if bash $(TOP_ECO_NEGATIVE)/tb/run_verilator.sh $(ECO_CHANGED_RUNS) > $(TOP_ECO_NEGATIVE)/runs.log 2>&1; then \
+	  echo "FAIL the patched testbench passed release 1.3's merge hub"; exit 1; \
+	fi
+	for run in $(ECO_CHANGED_RUNS); do grep -q "^$$run .*FAIL" $(TOP_ECO_NEGATIVE)/runs.log || { cat $(TOP_ECO_NEGATIVE)/runs.log; exit 1; }; done
+	grep -h FAILED $(TOP_ECO_NEGATIVE)/build/bench/verilator/*.log
+	@echo "PASS the patched testbench fails on release 1.3's merge hub in $(ECO_CHANGED_RUNS)"
