@@ -20,14 +20,13 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block's figures come from release 1.3 (section 11): the ``make
-signoff`` of commit ``70f91a0``, which built both levels to GDS and ran the
-sign-off command under its release bars on each level in both workloads
-and the project's own checks on the final layouts. Release 1.3 changed the
-testbench and the order of the sign-off runs, and its layouts equal those
-of release 1.2 (commit ``8c554d9``), from which the hand-off views, IR
-maps, shift and port hold reports and instance counts were made. Both runs
-are recorded in the project's run records.
+The block's figures come from release 1.4 (sections 10 and 11): the
+``make signoff`` of commit ``eaa6f5e``, which built both levels and the
+functional ECO of the top to GDS and ran the sign-off command under its
+release bars on each level in both workloads and the project's own checks
+on the final layouts. The hand-off views, IR maps, shift and port hold
+reports and instance counts were made from the same layouts. The runs are
+recorded in the project's run records.
 
 2 Placement
 ===========
@@ -530,9 +529,9 @@ every SRAM figure in the views is an estimate.
 9 Sizes
 =======
 
-The placed block holds 102,567 instances without taps, tie cells and
+The placed block holds 102,566 instances without taps, tie cells and
 fill, against the planned 109,000 (specification, section 13.8). Each
-engine holds 21,123, the top's own logic 18,063, and the 12 SRAM macros
+engine holds 21,123, the top's own logic 18,062, and the 12 SRAM macros
 count once each. ``make sizes`` writes the full table with the synthesized
 counts beside them.
 
@@ -545,9 +544,10 @@ a pattern whose merged count is below 4 keeps its target, where release
 interface, section 4, status bit 3). The engines, the outline, the pins,
 the clock tree and every placed cell of release 1.3 stay as they were.
 
-The RTL, the reference model and the testbench of release 1.3 stay
-unchanged in ``rtl/``, ``model/`` and ``tb/``, so that ``make`` still
-builds release 1.3's top byte for byte in ``build/castres_rte``. The change
+The RTL of release 1.3 stays unchanged in ``rtl/``, so that ``make``
+still builds release 1.3's top byte for byte in ``build/castres_rte``,
+and ``model/`` and ``tb/`` hold its reference model and testbench with
+the two checks added after that release. The change
 is one patch, ``eco/min_count.patch``, headed by its description, which
 ``make`` applies without fuzz to a copy of those three folders in
 ``build/castres_rte_eco/src``. The released RTL is that copy, and the
@@ -574,12 +574,20 @@ pins, pin order, outline, placement and clock tree to the base top, with
 the removed gates as its only exceptions, and the equivalence check
 compares the patched layout with the synthesis of the patched RTL.
 
+In release 1.4 one register input changed, that of the divider's tag bit
+which carries the hold flag (``u_merge_hub.u_divider.input_tag_q[5]``).
+Three gates were added in the sites of the four that were removed, no
+start cell moved or changed size, and 22 nets were routed again. The
+block's ports, pin shapes, outline, clock tree, power and slack in every
+mode and corner are those of release 1.3, so a chip that integrated
+release 1.3 takes release 1.4's views without other change.
+
 11 Open items
 =============
 
-Release 1.3 is signed off: both levels gave SIGNOFF PASS under the
-release bars in the functional and the shift workload, and nothing is
-pending. What passes with the least room is listed below.
+Release 1.4 is signed off: the engine and the patched top gave SIGNOFF
+PASS under the release bars in the functional and the shift workload, and
+nothing is pending. What passes with the least room is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -604,4 +612,6 @@ pending. What passes with the least room is listed below.
        mean clock arrival, as the budgets state (section 2); the block
        keeps the figures given beyond that.
 
-Figures of the layout in sections 2, 3, 9 and 10 come from release 1.2, whose layouts release 1.3 rebuilt unchanged.
+Figures of the layout in sections 2 and 3 come from release 1.2, whose
+layouts release 1.3 rebuilt unchanged and release 1.4 changed only by the
+three cells of its ECO.

@@ -269,6 +269,34 @@ the stage does not give.
      - 0
      - 61,380 um² die, 74.0%
 
+   * - release_1_4 (ECO stage)
+     - top
+     - functional ECO on release 1.3's final database, routed and filled
+     - +101.1
+     - 0
+     - +11.5 (FF)
+     - —
+     - 0
+     - 61,380 um² die; 3 cells added, 4 removed
+   * - release_1_4 (engine runs)
+     - engine
+     - make signoff as one command, whole runs under the release bars, func and shift
+     - +50.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 54.4%
+   * - release_1_4 (top runs)
+     - top
+     - make signoff as one command, whole runs under the release bars at one core, func and shift side by side, on the patched top
+     - +94.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 61,380 um² die, 74.0%
+
 2 Records
 =========
 
@@ -282,7 +310,8 @@ function check at one core, the engine's run under the release bars on
 release 1.1's layout, and the run of release 1.2, with the port hold
 tables port_hold_1_1.txt and port_hold.txt) and release_1_3.rst (the
 surviving mutants, the mutant checks' proofs and memory, and the run of
-release 1.3). The sign-off runs' console
+release 1.3) and release_1_4.rst (the functional ECO of the top and the
+run of release 1.4). The sign-off runs' console
 lines of the latest release are in
 signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their

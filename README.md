@@ -11,52 +11,66 @@ hardened segment engines (`castres_engine`, placed as `u_engine0` to
 
 ![Routed top: sample buffers in the west bank, 2 by 2 engines, merge hub at the channel crossing](runs/castres_rte_final.png)
 
-**Release 1.3: commit `70f91a0`, signed off: every sign-off run gave SIGNOFF PASS.** Its `make signoff` ran as one command to its end, from a
-clean checkout with an empty build folder on this machine with swap off
-(47 GB, no swap file), in 183 minutes, at a peak of 34.3 GB resident.
-Every whole sign-off run applied the sign-off command's release bars
-(`--release`; record `runs/release_1_3.rst`):
+![Release 1.4's ECO: the three new cells (green) and the nets they drive (yellow), in the channel between the eastern engines, 24 um square](runs/castres_rte_eco_cone.png)
+
+**Release 1.4: commit `eaa6f5e`, signed off: every sign-off run gave SIGNOFF PASS.** Release 1.4 changes the
+merge as a functional ECO on the routed top of release 1.3: a pattern whose
+merged count is below 4 keeps its target, where release 1.3 kept only a
+pattern with a count of 0 (specification, section 2.2). The top was not
+synthesized, placed or routed again. A scripted stage synthesizes the
+changed RTL, proves which register inputs changed (one of 6,403), and
+patches the new cone into release 1.3's final database: three cells added,
+the old cone's four removed, no start cell moved, 22 nets rerouted, in 47
+seconds against the base top's 14 minutes. `rtl/` keeps release 1.3's
+RTL, whose top `make` still builds byte for byte, and `model/` and `tb/`
+its testbench with the two checks added after it; the change to all three
+is the patch `eco/min_count.patch`, which make applies to a copy
+(integration notes, section 10; record `runs/release_1_4.rst`).
+
+Its `make signoff` ran as one command to its end, from a clean checkout
+with an empty build folder on this machine with swap off, in 204
+minutes, at a peak of 35.8 GB resident. Every whole sign-off run applied
+the sign-off command's release bars (`--release`):
 
 - `castres_engine`, func and shift: SIGNOFF PASS under the release bars,
-  28 checks passed each (11 and 10 minutes).
-- `castres_rte`, func: SIGNOFF PASS under the release bars, 31 checks
-  passed (138 minutes at one core).
-- `castres_rte`, shift: SIGNOFF PASS under the release bars, 31 checks
-  passed (138 minutes at one core, beside the func run from its 21st
-  minute).
-- The project's own checks: 7 of 7 pass (flat timing, clock targets, scan
-  chains, scan shift, reset state, layout targets, MBIST), and each of
-  their 7 negative tests fails as intended.
+  28 checks passed each (11 and 8 minutes). The engines are release 1.3's.
+- `castres_rte` (the patched top, `signoff/castres_rte_eco.toml`), func:
+  SIGNOFF PASS under the release bars, 32 checks passed,
+  `frozen` among them (131 minutes at one core).
+- `castres_rte`, shift: SIGNOFF PASS under the release bars, 32 checks passed
+  (133 minutes at one core, beside the func run from its 48th minute).
+- The project's own checks: 8 of 8 pass (flat timing, clock targets, scan
+  chains, scan shift, reset state, layout targets, the new ECO timing
+  target, MBIST), and each of their 8 negative tests fails as intended.
 
-Since release 1.2 (`8c554d9`, record `runs/release_1_2.rst`): five of the
-eleven mutants that survived release 1.2 are caught by checks added to
-existing runs (the pass-end mark's cycle, interface section 4.4; soft
-outputs from deep exchange positions; patterns with one strong sample),
-and the other six are listed in the design review with the reason why no
-legal use sees them. The engine's mutant score rose from 27 to 29 of 30
-and 19 to 20 of 20, the top's control score from 17 to 19 of 20. The top's
-shift run now starts as soon as its func run has built the mutant check's
-two models of about 23 GB, so `make signoff` ran as one command in 183
-minutes, 3 over the aim of three hours, instead of about 5.7 hours. The layouts are those of release 1.2 (byte-identical
-DEFs), so its hand-off views and reports stand.
+The patched top's sign-off configuration has the specification's limits
+and a `[frozen]` table that holds ports, pins, pin order, outline,
+placement and clock tree to release 1.3's top, with the four removed gates
+as its only exceptions; its equivalence check compares the patched layout
+with the synthesis of the changed RTL. The new testbench checks pass on the
+patched RTL and fail on release 1.3's (`make top-eco-bench-negative`).
 
-After release 1.3, two checks were added for a second draw of the
-engine's mutants (seed 7: 26 of 30 on the release testbench, 28 of 30
-after them) and have passed CI, but no whole sign-off run yet.
+Release 1.3 (commit `70f91a0`, record `runs/release_1_3.rst`) was signed
+off in the same way in 183 minutes, and its layouts are the base of the
+ECO. The two checks added after it for a second draw of the engine's
+mutants (seed 7) are part of release 1.4's testbench and have now had
+whole sign-off runs.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of release 1.3 on
-commit `70f91a0` (consoles in `runs/signoff_*.txt`, own checks in
+Every figure below comes from the `make signoff` run of release 1.4 on
+commit `eaa6f5e` (consoles in `runs/signoff_*.txt`, own checks in
 `runs/own_checks.txt`) or from the deliverables made on the same layouts
-in release 1.2, unless its row names another run.
+(`make sizes`, `make ir-maps`, `make shift-hold`, `make port-hold`, `make
+handoff`), unless its row names another run. The top's timing, IR drop and
+power equal release 1.3's to the figures' last digit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +50.1 ps, hold +10.2 ps; top (engines by their views): setup +94.6 ps, hold +11.3 ps; flat across the hierarchy: setup +44.4 ps, hold +10.7 ps, all four modes; every data port of the top +19.3 ps or more at FF (`make port-hold`, `runs/port_hold.txt`) | sign-off runs, own checks |
 | Pass, first west word to the pass-end mark | at most 9,400 cycles | 9,373 | testbench `workload` |
 | Latency, sample in to LLR out | at most `WINDOW` + 12 (44) | 41 | testbench `workload` |
-| Size | about 109,000 instances (23,500 an engine, 15,000 the top's own) | 102,567 placed without taps, ties and fill (94.1%): 21,123 an engine, 18,063 the top's own, 12 SRAMs; 88,873 synthesized | `make sizes` (`runs/sizes.txt`) |
+| Size | about 109,000 instances (23,500 an engine, 15,000 the top's own) | 102,566 placed without taps, ties and fill (94.1%): 21,123 an engine, 18,062 the top's own (the ECO added 3 and removed 4), 12 SRAMs; 89,020 synthesized, the top's from the changed RTL | `make sizes` (`runs/sizes.txt`) |
 | Static IR per rail at 1.25x | 3% (2.0% top, 0.4% engine at simulated power) | functional workload: engine 0.35%, top 1.26% from the bump pads; shift workload: engine 0.07%, top 0.39% (estimates: SRAM power) | sign-off runs, `runs/ir_maps/` |
 | Vt mix | SLVT at most 32% | 0% at both levels | own checks |
 | Hold buffers | under 8% of cell area | engine 1.10%, top 5.02% (1,408 buffers), whole block 1.73% | own checks |
@@ -70,6 +84,7 @@ in release 1.2, unless its row names another run.
 | Outline | about 1.6:1, die at most 61,380 um2 | 310 x 198 um, 61,380 um2 (1.57:1) | sign-off runs |
 | Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | sign-off runs |
 | Coverage | 90% of lines and branches | engine RTL 100% of lines and branches; whole RTL 100% and 100% | sign-off runs |
+| Functional ECO (own targets) | no start cell moved, cells added and removed as the cone needs, setup and hold in every mode at SS and FF at most 5 ps worse than release 1.3, hold buffers under 8% | `[frozen]`: 0 moved or resized, 3 added, 4 removed, 22 nets rerouted; every scene's setup and hold unchanged (`eco_timing`); hold buffers 5.02% of the top's area | sign-off runs, own checks |
 | Mutants | 26 of 30, 14 of 20 in control (release bars 85% and 70%) | engine 29 of 30 and 20 of 20; top 26 of 30 and 19 of 20; six survivors that no legal use sees (design review, section 2) | sign-off runs |
 
 The shift hold reports of both levels and of flat timing at SS and FF are
@@ -81,29 +96,41 @@ workloads are in `runs/ir_maps/`, and the hand-off views' manifest is
 
 Closed: the specification, interface and review table (`doc/`); the
 reference model (`model/`) and the self-checking testbench (`tb/`); the RTL
-of both levels, frozen at its last change (`d453fd9`, the reset
-synchronizer's bypass as one kit cell, see `runs/closure.rst`); constraints
-for both levels in the four modes, with the reset exceptions through the
-synchronizers' clear pins alone and no allowance in the port budgets; both
-levels routed and filled to GDS; SIGNOFF PASS of both levels in the functional and the shift workload under the release bars, from one `make signoff` (release 1.3); static IR in both
-workloads at both levels; flat timing, skew, shift gaps, chains, scan
-shift, the four-state reset run, the MBIST run on the final netlists and
-the layout targets by the project's own scripts, each seen to fail once on
-a bad input; the hand-off views (`make handoff`), IR maps, shift hold and
-port hold reports and instance counts; the integration notes
-(`doc/integration.rst`).
+of both levels, frozen at release 1.3 (last change `d453fd9`, the reset
+synchronizer's bypass as one kit cell, see `runs/closure.rst`), and the
+functional change of release 1.4 as the patch `eco/min_count.patch`;
+constraints for both levels in the four modes, with the reset exceptions
+through the synchronizers' clear pins alone and no allowance in the port
+budgets; both levels routed and filled to GDS; the functional ECO of
+release 1.4 on the routed top, with its `[frozen]` table, its equivalence
+with the changed RTL and its own timing target; SIGNOFF PASS of both
+levels in the functional and the shift workload under the release bars,
+from one `make signoff` (release 1.4); static IR in both workloads at both
+levels; flat timing, skew, shift gaps, chains, scan shift, the four-state
+reset run, the MBIST run on the final netlists, the layout targets and the
+ECO's timing by the project's own scripts, each seen to fail once on a bad
+input; the new testbench checks seen to fail on release 1.3's RTL; the
+hand-off views (`make handoff`, whose manifest states the functional
+change), IR maps, shift hold and port hold reports and instance counts;
+the integration notes (`doc/integration.rst`).
 
 Open: nothing is in `signoff/pending` or `tb/pending`. Not closed and
-written down: `make signoff` took 183 minutes against an aim of three hours,
-because the top's whole runs keep one core (below); six mutants of the
-locked draw and three of the draw of seed 7 survive, each with the reason
-why no legal use sees it (design review, section 2; record release 1.3); the insertion correlation term (-0.65 ps at SS,
--0.10 ps at FF) that the top's shift balance adds was traced to the
+written down: `make signoff` took 204 minutes against an aim of three
+hours, because the top's whole runs keep one core and the top's shift run
+waited 48 minutes for the func run's mutant models (21 in release 1.3);
+five mutants of the top's locked draw and one of the engine's survive,
+and three of the engine's draw of seed 7 (record release 1.3), each with
+the reason why no legal use sees it (design review, section 2); the new
+merge checks put the counts of 0 to 5 on two patterns only (0 and 31),
+and none combines a count of four or more with a variance above the limit
+(record release 1.4, section 6); the insertion correlation term (-0.65 ps
+at SS, -0.10 ps at FF) that the top's shift balance adds was traced to the
 engine's first clock wire at the boundary between the top and the engine's
 view, but not modelled (`runs/release_1_2.rst`, section 1.4); the shift
 gaps meet 1 ns only at the check's 1 ps resolution; CI does not run the
-top's mutant check (below); the two checks added after release 1.3 have
-had no whole sign-off run.
+top's mutant check (below); the engine's sign-off bench simulates the chip
+with release 1.3's top around the engine, since `rtl/` and `tb/` stay as
+released (record release 1.4, section 4).
 
 ## Use
 
@@ -113,10 +140,12 @@ The test command, which CI runs:
 
 It runs the engine's flow through global placement with its checks and the
 equivalence proof, writes the engine's views, runs the sign-off command's
-early check at both levels, and runs the testbench and its coverage at both
-levels and the engine's mutants through the sign-off command. On this
-machine with swap off `.ci/run` took 4.6 minutes from a clean clone of
-`54637cf` at a peak of 19.1 GB resident (record release 1.3, section 5).
+early check at both levels (the top's on the synthesis of its ECO's RTL),
+and runs the testbench and its coverage at both levels and the engine's
+mutants through the sign-off command. The top's bench runs on the patched
+copy of the sources; the engine's, which simulates the whole chip around
+the engine, on `rtl/` and `tb/`. On this machine with swap off `.ci/run`
+took @@CI@@ (record release 1.4, section 5).
 
 The top's mutant check is left out of CI. It builds two models of about
 23 GB, which the sign-off command builds side by side unless it has one
@@ -124,20 +153,26 @@ core, and side by side they do not fit in a machine of 48 GB without swap.
 At one core the top's function check took 69 minutes; the check runs in
 both of the top's whole runs of every `make signoff` instead.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs the
-sign-off command under the release bars on each level in both workloads
-(`signoff run signoff/NAME.toml -D workload=func --release`, or `=shift`;
-the top's with `-j 1`), and then the project's own checks and their
-negative tests, the MBIST run on the final netlists among them. It needs
-no swap. The top's runs take one core, so that each mutant check builds
-its two models one after the other, and the top's shift run starts when
-its func run has built them. On this machine with swap off it took
-183 minutes from a clean checkout: both levels to GDS in 17 minutes, the
-engine's runs 11 and 10, the top's func and shift runs 138 and 138
-minutes side by side after the func run's first 21, the own checks and
-negative tests 2; the peak resident memory was 34.3 GB, with CI and a
-second draw of the engine's mutants beside it for 12 of those minutes
-(record release 1.3, section 4). On the final
+`make top-eco` builds the patched top from release 1.3's top: the patched
+copy of the sources, its synthesis, the changed points, the cone edits, the
+ECO stage on the final database and the GDS, in `build/castres_rte_eco/`.
+`make top-eco-bench-negative` runs the two testbench runs that the change
+touches on release 1.3's merge hub and requires both to fail.
+
+`make signoff` rebuilds both levels and the ECO from the checkout to GDS,
+runs the sign-off command under the release bars on the engine in both
+workloads (`signoff run signoff/castres_engine.toml -D workload=func
+--release`, or `=shift`) and on the patched top likewise with
+`signoff/castres_rte_eco.toml` and `-j 1`, and then the project's own
+checks and their negative tests, the MBIST run on the final netlists among
+them. It needs no swap. The top's runs take one core, so that each mutant
+check builds its two models one after the other, and the top's shift run
+starts when its func run has built them. On this machine with swap off it
+took 204 minutes from a clean checkout: the engine, release 1.3's top
+and the ECO to GDS in 16 minutes, the engine's runs 11 and 8, the top's
+func and shift runs 131 and 133 minutes side by side after the func run's
+first 48, the own checks and negative tests 2; the peak resident memory
+was 35.8 GB (record release 1.4, section 4). On the final
 layouts, `make handoff` writes the hand-off views (GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF a corner and SDC a mode, with a manifest) into
 `build/handoff/`, `make ir-maps` draws the IR maps from the sign-off runs,
@@ -156,7 +191,8 @@ are listed in `tools/README.rst`. The testbench also runs in Verilator with
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | package and wrappers (`common/`), engine, top, macro models |
+| `rtl/` | package and wrappers (`common/`), engine, top, macro models, as in release 1.3 |
+| `eco/` | the functional change of release 1.4, a patch on `rtl/`, `model/` and `tb/` |
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, power, placement and clock scripts for each level |
