@@ -278,7 +278,15 @@ and the other changed figures are given below.
 5 CI
 ====
 
-To be completed.
+``.ci/run`` ran on clean clones with an empty HOME and swap off, sampled
+by ``scripts/measure/memory_profile.py``: on ``eaa6f5e`` in 8.0 minutes
+beside the release run's layout stages, and on ``3960ec0`` alone in 5.8
+minutes at a peak of 19.2 GB resident, exit status 0 both. CI now runs the
+top's early check on the synthesis of the patched RTL and the top's bench
+and coverage on the patched copy of the sources, and installs ``patch``.
+The commits after ``eaa6f5e`` add ``make top-eco-bench-negative``, the
+tool-layer notes and the release's documents; none changes an input of a
+flow stage or of a sign-off run.
 
 6 What failed or went unchecked
 ===============================

@@ -145,7 +145,8 @@ and runs the testbench and its coverage at both levels and the engine's
 mutants through the sign-off command. The top's bench runs on the patched
 copy of the sources; the engine's, which simulates the whole chip around
 the engine, on `rtl/` and `tb/`. On this machine with swap off `.ci/run`
-took @@CI@@ (record release 1.4, section 5).
+took 5.8 minutes from a clean clone of `3960ec0` at a peak of 19.2 GB
+resident (record release 1.4, section 5).
 
 The top's mutant check is left out of CI. It builds two models of about
 23 GB, which the sign-off command builds side by side unless it has one
