@@ -317,6 +317,15 @@ flow stage or of a sign-off run.
   command, which reports the worst path of each mode and corner only.
 - The two hand-written mutants of the new merge hub ran in scratch builds
   that are not committed.
+- The ECO stage's second placement attempt, which takes fillers out around
+  a new cell that lands more than 10 um from its start place, has not run:
+  in this ECO every new cell found a site within 5.7 um.
+- The clean-up after the release removed an unused option from
+  ``changed_points.py`` (commit after ``88999fa``); its changed points and
+  edits came out identical on the release 1.4 build.
+- The ECO stage's wire clean-up repeats the few lines of ``eco.tcl`` that
+  do the same for the timing ECO. ``eco.tcl`` is a script of the frozen
+  base, so the two were not folded into one procedure.
 - The engine's sign-off bench runs the chip with release 1.3's merge hub
   around the engine, since ``rtl/`` and ``tb/`` stay as released. The
   patched top's bench runs the engine's RTL inside the patched top.

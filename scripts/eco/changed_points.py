@@ -24,7 +24,6 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--constant", nargs="*", default=[], help="PORT=0|1 held during the comparison")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -33,7 +32,6 @@ def main():
     functions = read_liberty_functions(arguments.liberty)
     base = Netlist(arguments.base, pins)
     new = Netlist(arguments.new, pins)
-    held = dict(item.split("=") for item in arguments.constant)
 
     base_sinks, new_sinks = base.sinks(), new.sinks()
     if set(base_sinks) != set(new_sinks):
@@ -51,8 +49,6 @@ def main():
     def leaf(kind):
         if kind.startswith("const:"):
             return "true" if kind.endswith("1") else "false"
-        if kind.startswith("port:") and kind[5:] in held:
-            return "true" if held[kind[5:]] == "1" else "false"
         if kind not in leaves:
             leaves[kind] = f"v{len(leaves)}"
             lines.append(f"(declare-const {leaves[kind]} Bool)")
