@@ -55,6 +55,9 @@ foreach line [split [string trim [read [open $option(files)]]] "\n"] {
 }
 read_rtl -top $top {*}$sources
 
+# Each level's constraints source the shared clock period file one folder
+# up, which the reader may open only once its folder has been named.
+read_sdc -read_dir [file dirname [file dirname $option(sdc)]] [file dirname [file dirname $option(sdc)]]/clock_period.sdc
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # ---------------------------------------------------------------------------

@@ -13,8 +13,9 @@ FLAVOURS ?= RVT LVT
 
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Standard cells at SS for each flavour, then the macros named in $(1).
-ss_libraries = $(foreach vt,$(FLAVOURS),$(sort $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+# Standard cells at SS for each flavour that the layout may hold, then the
+# macros named in $(1).
+ss_libraries = $(foreach vt,$(LAYOUT_FLAVOURS),$(sort $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
                $(foreach macro,$(1),$(ASAP7_LIBS)/$(macro).lib)
 
 # ---------------------------------------------------------------------------
