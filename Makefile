@@ -8,8 +8,15 @@ SHELL        := /bin/bash
 
 include tools/tools.mk
 
+# Speed grade: empty builds the 1.0 GHz block. GRADE=1200 builds the
+# 1.2 GHz grade of the same design, whose levels, build folders and
+# sign-off runs carry the suffix _1200 (flow/grade_1200.mk).
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
 ENGINE       := castres_engine
-ENGINE_BUILD := build/$(ENGINE)
+ENGINE_LEVEL := $(ENGINE)$(GRADE_SUFFIX)
+ENGINE_BUILD := build/$(ENGINE_LEVEL)
 ENGINE_FLOW  := flow/$(ENGINE)
 ENGINE_SDC   := constraints/$(ENGINE)
 ENGINE_MODES := func shift capture mbist
@@ -27,7 +34,8 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 ENGINE_SDC_FILES := $(wildcard $(ENGINE_SDC)/*.sdc)
 
 TOP          := castres_rte
-TOP_BUILD    := build/$(TOP)
+TOP_LEVEL    := $(TOP)$(GRADE_SUFFIX)
+TOP_BUILD    := build/$(TOP_LEVEL)
 TOP_SDC_DIR  := constraints/$(TOP)
 TOP_MODES    := func shift capture mbist
 TOP_MACROS   := fakeram7_2048x39
@@ -39,6 +47,22 @@ TOP_RTL := rtl/common/castres_pkg.sv \
            $(filter-out %/castres_pkg.sv %/castres_table_ram.sv,$(sort $(wildcard rtl/common/*.sv))) \
            $(sort $(wildcard rtl/top/*.sv))
 ENGINE_VIEW := $(ENGINE_BUILD)/views/$(ENGINE)_SS.lib
+
+# The top's synthesis reads TOP_SYNTH_RTL, and the GDS merges and the
+# sign-off configurations take the cells of LAYOUT_FLAVOURS.
+TOP_SYNTH_RTL   := $(TOP_RTL)
+LAYOUT_FLAVOURS := $(FLAVOURS)
+
+# Design descriptions and the top's netlist for the early check. The
+# released top's come from its functional ECO (flow/castres_rte/function_eco.mk).
+ENGINE_DESIGN     := designs/$(ENGINE).json
+TOP_DESIGN        := $(TOP_ECO_BUILD)/design.json
+TOP_EARLY_NETLIST := $(TOP_ECO_BUILD)/synth/synth.v
+SIGNOFF_CONFIG_$(ENGINE_LEVEL) := signoff/$(ENGINE_LEVEL).toml
+
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 
 .PHONY: all engine engine-synth engine-floorplan engine-place engine-clock engine-route \
         engine-final engine-gds engine-views engine-checks engine-constraints engine-layout \
@@ -72,8 +96,8 @@ endef
 $(ENGINE_SUMS):
 	mkdir -p $@
 
-ENGINE_SETTINGS  := $(ENGINE_FLOW)/setup.tcl $(FLOW_COMMON)
-ENGINE_IMPL_SDC  := $(ENGINE_SDC)/impl.sdc $(ENGINE_SDC)/common.sdc
+ENGINE_SETTINGS  := $(ENGINE_FLOW)/setup.tcl $(FLOW_COMMON) $(GRADE_ENGINE_SETTINGS)
+ENGINE_IMPL_SDC  := $(ENGINE_SDC)/impl.sdc $(ENGINE_SDC)/common.sdc constraints/clock_period.sdc
 ENGINE_MODE_SDC  := $(ENGINE_MODES:%=$(ENGINE_SDC)/%.sdc) $(ENGINE_IMPL_SDC)
 
 $(eval $(call input_sums,synth,$(ENGINE_BUILD)/synth/files.f $(ENGINE_RTL) $(ENGINE_IMPL_SDC) tools/synth.tcl))
@@ -84,7 +108,7 @@ $(eval $(call input_sums,4_clock,$(ENGINE_BUILD)/3_place.odb $(ENGINE_FLOW)/cloc
 $(eval $(call input_sums,5_route,$(ENGINE_BUILD)/4_clock.odb $(ENGINE_FLOW)/route.tcl $(ENGINE_SETTINGS) $(ENGINE_MODE_SDC)))
 $(eval $(call input_sums,6_final,$(ENGINE_BUILD)/5_route.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_SETTINGS) $(ENGINE_MODE_SDC)))
 $(eval $(call input_sums,insertion,$(ENGINE_BUILD)/6_final.odb $(ENGINE_FLOW)/insertion.tcl $(ENGINE_SETTINGS) $(ENGINE_MODE_SDC)))
-$(eval $(call input_sums,views,$(ENGINE_BUILD)/6_final.odb $(ENGINE_FLOW)/views.tcl $(ENGINE_SETTINGS) $(ENGINE_SDC)/view.sdc))
+$(eval $(call input_sums,views,$(ENGINE_BUILD)/6_final.odb $(ENGINE_FLOW)/views.tcl $(ENGINE_SETTINGS) $(ENGINE_SDC)/view.sdc constraints/clock_period.sdc))
 $(eval $(call input_sums,gds,$(ENGINE_BUILD)/final.def))
 
 # ---------------------------------------------------------------------------
@@ -151,9 +175,9 @@ KLAYOUT        ?= klayout
 ENGINE_GDS     := $(ENGINE_BUILD)/final.gds
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ENGINE_LEFS    := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-                  $(foreach vt,$(FLAVOURS),$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+                  $(foreach vt,$(LAYOUT_FLAVOURS),$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
                   $(ENGINE_MACROS:%=$(ASAP7_PLATFORM)/lef/%.lef)
-ENGINE_LAYOUTS := $(foreach vt,$(FLAVOURS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+ENGINE_LAYOUTS := $(foreach vt,$(LAYOUT_FLAVOURS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
 
 engine-gds: $(ENGINE_GDS)
 
@@ -198,8 +222,8 @@ $(ENGINE_BUILD)/checks/constraints.rpt: $(ENGINE_MODES:%=$(ENGINE_BUILD)/checks/
 	mv $@.tmp $@
 	cat $@
 
-$(ENGINE_BUILD)/checks/constraints_%.rpt: $(ENGINE_BUILD)/3_place.odb $(ENGINE_SDC)/%.sdc $(ENGINE_SDC)/common.sdc scripts/check_constraints.tcl | $(ENGINE_BUILD)/checks
-	DESIGN=$(ENGINE) STAGE=$(ENGINE_BUILD)/3_place FLAVOURS="$(FLAVOURS)" MACROS="$(ENGINE_MACROS)" \
+$(ENGINE_BUILD)/checks/constraints_%.rpt: $(ENGINE_BUILD)/3_place.odb $(ENGINE_SDC)/%.sdc $(ENGINE_SDC)/common.sdc constraints/clock_period.sdc scripts/check_constraints.tcl | $(ENGINE_BUILD)/checks
+	DESIGN=$(ENGINE) STAGE=$(ENGINE_BUILD)/3_place FLAVOURS="$(LAYOUT_FLAVOURS)" MACROS="$(ENGINE_MACROS)" \
 	  MODE=$* REPORT=$@.tmp SESSION_HOOK=tools/hooks/check_session.tcl \
 	  $(call layout_strict,scripts/check_constraints.tcl,$(ENGINE_BUILD)/checks/constraints_$*.log)
 	mv $@.tmp $@
@@ -264,10 +288,10 @@ top-synth: $(TOP_BUILD)/synth/synth.v
 $(TOP_BUILD)/synth $(TOP_BUILD)/checks:
 	mkdir -p $@
 
-$(TOP_BUILD)/synth/files.f: $(TOP_RTL) | $(TOP_BUILD)/synth
-	printf '%s\n' $(TOP_RTL) > $@
+$(TOP_BUILD)/synth/files.f: $(TOP_SYNTH_RTL) | $(TOP_BUILD)/synth
+	printf '%s\n' $(TOP_SYNTH_RTL) > $@
 
-$(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/files.f $(TOP_RTL) $(filter-out %/view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc)) tools/synth.tcl $(ENGINE_VIEW)
+$(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/files.f $(TOP_SYNTH_RTL) $(filter-out %/view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc)) constraints/clock_period.sdc tools/synth.tcl $(ENGINE_VIEW)
 	$(call synthesize,$(TOP),$(TOP_BUILD)/synth,$(TOP_SDC_DIR)/impl.sdc,$<,$(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib) $(ENGINE_VIEW))
 
 # Each mode's constraints on the synthesized top, with the engine by its view:
@@ -277,8 +301,8 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/files.f $(TOP_RTL) $(filter-out %
 # counts every engine pin as open in each mode.
 top-constraints: $(TOP_MODES:%=$(TOP_BUILD)/checks/constraints_%.rpt)
 
-$(TOP_BUILD)/checks/constraints_%.rpt: $(TOP_BUILD)/synth/synth.v $(TOP_SDC_DIR)/%.sdc $(TOP_SDC_DIR)/common.sdc $(TOP_SDC_DIR)/scan.sdc scripts/check_constraints.tcl | $(TOP_BUILD)/checks
-	DESIGN=$(TOP) NETLIST=$< FLAVOURS="$(FLAVOURS)" MACROS="$(TOP_MACROS)" VIEWS=$(ENGINE_VIEW) \
+$(TOP_BUILD)/checks/constraints_%.rpt: $(TOP_BUILD)/synth/synth.v $(TOP_SDC_DIR)/%.sdc $(TOP_SDC_DIR)/common.sdc $(TOP_SDC_DIR)/scan.sdc constraints/clock_period.sdc scripts/check_constraints.tcl | $(TOP_BUILD)/checks
+	DESIGN=$(TOP) NETLIST=$< FLAVOURS="$(LAYOUT_FLAVOURS)" MACROS="$(TOP_MACROS)" VIEWS=$(ENGINE_VIEW) \
 	  MODE=$* REPORT=$@.tmp SESSION_HOOK=tools/hooks/check_session.tcl \
 	  $(call layout_strict_views,scripts/check_constraints.tcl,$(TOP_BUILD)/checks/constraints_$*.log)
 	mv $@.tmp $@
@@ -287,12 +311,13 @@ $(TOP_BUILD)/checks/constraints_%.rpt: $(TOP_BUILD)/synth/synth.v $(TOP_SDC_DIR)
 # Sign-off's early runs
 # ---------------------------------------------------------------------------
 
-engine-early: $(ENGINE_BUILD)/3_place.def
-	signoff run signoff/$(ENGINE).toml --early $(ENGINE_BUILD)/3_place.def
+engine-early: $(ENGINE_BUILD)/3_place.def $(ENGINE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG_$(ENGINE_LEVEL)) --early $(ENGINE_BUILD)/3_place.def
 
-# The released top's early run takes its ECO's synthesized netlist.
-top-early: engine-views $(TOP_ECO_BUILD)/synth/synth.v $(TOP_ECO_BUILD)/design.json
-	signoff run $(SIGNOFF_CONFIG_$(TOP)) --early $(TOP_ECO_BUILD)/synth/synth.v
+# The released top's early run takes its ECO's synthesized netlist, the
+# grade's its own.
+top-early: engine-views $(TOP_EARLY_NETLIST) $(TOP_DESIGN)
+	signoff run $(SIGNOFF_CONFIG_$(TOP_LEVEL)) --early $(TOP_EARLY_NETLIST)
 
 # ---------------------------------------------------------------------------
 # What CI runs
@@ -315,7 +340,19 @@ function-%:
 # The top's bench runs on the patched sources of its ECO.
 function-$(TOP): top-eco-src
 
-ci: engine-ci engine-views engine-early top-early function-$(ENGINE) function-$(TOP)
+ci: engine-ci engine-views engine-early top-early function-$(ENGINE) function-$(TOP) ci-grade
+
+# The 1.2 GHz grade's targets: make TARGET-1200 is make GRADE=1200 TARGET
+# (signoff-1200, handoff-1200, ir-maps-1200 and so on). CI runs the grade's
+# engine through global placement with its checks, early run and proof.
+ifeq ($(GRADE),)
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1200 engine-ci engine-early
+
+%-1200: FORCE
+	$(MAKE) --no-print-directory GRADE=1200 $*
+endif
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD)
@@ -335,3 +372,8 @@ $(ENGINE_BUILD)/final.png: $(ENGINE_BUILD)/final.def $(ENGINE_FLOW)/images.tcl
 -include scripts/handoff.mk
 -include scripts/mbist.mk
 -include scripts/sizes.mk
+
+# A speed grade's abstracts against the released block's
+ifneq ($(GRADE),)
+include scripts/drop_in.mk
+endif

@@ -40,8 +40,8 @@ HANDOFF_ESTIMATE       ?= TT
 HANDOFF_SDC_CORNER     ?= SS
 HANDOFF_LEF_CORNER     ?= SS
 
-HANDOFF      ?= build/handoff
-HANDOFF_WORK ?= build/handoff_work
+HANDOFF      ?= build/handoff$(GRADE_SUFFIX)
+HANDOFF_WORK ?= build/handoff_work$(GRADE_SUFFIX)
 
 # ---------------------------------------------------------------------------
 # Contents of the folder
@@ -66,7 +66,7 @@ HANDOFF_INPUTS = $(HANDOFF_ENGINE_DB) $(HANDOFF_ENGINE_GDS) $(HANDOFF_ENGINE_NET
                  $(HANDOFF_SDC_HELPER) $(HANDOFF_RULES)
 
 # The files that a level's mode constraints read
-handoff_mode_sdc = $(filter-out %/impl.sdc %/view.sdc,$(wildcard $(1)/*.sdc))
+handoff_mode_sdc = $(filter-out %/impl.sdc %/view.sdc,$(wildcard $(1)/*.sdc)) constraints/clock_period.sdc
 
 $(HANDOFF) $(HANDOFF_STAMPS) $(HANDOFF_LOGS):
 	mkdir -p $@
@@ -116,9 +116,9 @@ $(eval $(call handoff_copy,$(TOP).v,$(HANDOFF_TOP_NETLIST)))
 # the parasitics alone. The top's sessions write its timing view and
 # parasitics, and one of them also writes the abstract.
 
-HANDOFF_ENGINE_ENV = DESIGN=$(ENGINE) DATABASE=$(HANDOFF_ENGINE_DB) FLAVOURS="$(FLAVOURS)" \
+HANDOFF_ENGINE_ENV = DESIGN=$(ENGINE) DATABASE=$(HANDOFF_ENGINE_DB) FLAVOURS="$(LAYOUT_FLAVOURS)" \
                      MACROS="$(ENGINE_MACROS)" BLOCK_LEF= BLOCK_LIB=
-HANDOFF_TOP_ENV    = DESIGN=$(TOP) DATABASE=$(HANDOFF_TOP_DB) FLAVOURS="$(FLAVOURS)" \
+HANDOFF_TOP_ENV    = DESIGN=$(TOP) DATABASE=$(HANDOFF_TOP_DB) FLAVOURS="$(LAYOUT_FLAVOURS)" \
                      MACROS="$(TOP_MACROS)" BLOCK_LEF=$(HANDOFF_ENGINE_LEF) BLOCK_LIB=$(HANDOFF_ENGINE_VIEWS)/$(ENGINE)_$(1).lib
 
 # $(call handoff_corner,corner)

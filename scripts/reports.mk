@@ -2,7 +2,7 @@
 # reports.mk : IR maps and shift hold reports of the final layouts
 # ---------------------------------------------------------------------------
 
-REPORTS        := build/reports
+REPORTS        := build/reports$(GRADE_SUFFIX)
 REPORT_THREADS ?= 2
 
 .PHONY: ir-maps shift-hold port-hold reports-negative reports-force
@@ -27,17 +27,17 @@ report_stamp = bash scripts/signoff/stamp.sh $(1) $(2)
 IR_RUNS               ?= build/signoff
 IR_WORKLOADS          ?= func shift
 IR_SUPPLY             ?= 0.7
-IR_LIMIT_$(ENGINE)    ?= 0.4
-IR_LIMIT_$(TOP)       ?= 2.0
-IR_DEF_$(ENGINE)      ?= $(ENGINE_BUILD)/final.def
-IR_DEF_$(TOP)         ?= $(TOP_BUILD)/final.def
-IR_SOURCES_$(TOP)     ?= signoff/$(TOP).sources.toml
+IR_LIMIT_$(ENGINE_LEVEL) ?= 0.4
+IR_LIMIT_$(TOP_LEVEL)    ?= 2.0
+IR_DEF_$(ENGINE_LEVEL)   ?= $(ENGINE_BUILD)/final.def
+IR_DEF_$(TOP_LEVEL)      ?= $(TOP_BUILD)/final.def
+IR_SOURCES_$(TOP_LEVEL)  ?= signoff/$(TOP).sources.toml
 IR_MACRO_LEFS         ?= $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
                          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
                          $(ENGINE_BUILD)/views/$(ENGINE).lef
 
 IR := $(REPORTS)/ir
-IR_MAPS := $(foreach level,$(ENGINE) $(TOP),$(foreach workload,$(IR_WORKLOADS), \
+IR_MAPS := $(foreach level,$(ENGINE_LEVEL) $(TOP_LEVEL),$(foreach workload,$(IR_WORKLOADS), \
              $(foreach rail,VDD VSS,$(IR)/$(level)-$(workload)-$(rail).png)))
 
 # A stem such as castres_rte-shift-VSS
@@ -85,7 +85,7 @@ HOLD_TOP_SPEF     ?= $(TOP_BUILD)/6_final.spef
 HOLD_ENGINE_LEF   ?= $(ENGINE_BUILD)/views/$(ENGINE).lef
 HOLD_ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
 HOLD_INSERTION    ?= $(ENGINE_BUILD)/insertion.txt
-HOLD_EXPORT       ?= build/signoff_own/export
+HOLD_EXPORT       ?= $(OWN)/export
 HOLD_ENGINE_SDC   ?= constraints/$(ENGINE)/shift.sdc
 HOLD_TOP_SDC      ?= constraints/$(TOP)/shift.sdc
 HOLD_ENGINES      ?= u_engine0 u_engine1 u_engine2 u_engine3
@@ -164,7 +164,7 @@ $(HOLD)/excerpts/%.txt: $(HOLD)/%.rpt scripts/reports/hold_excerpt.py | $(HOLD)/
 PORT_HOLD         := $(REPORTS)/port_hold
 PORT_HOLD_MODES   ?= func shift capture mbist
 PORT_HOLD_RUNS    := $(foreach mode,$(PORT_HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(mode)_$(corner)))
-PORT_HOLD_FLAT    ?= build/signoff_own/timing
+PORT_HOLD_FLAT    ?= $(OWN)/timing
 
 port_mode   = $(word 1,$(subst _, ,$(1)))
 port_corner = $(word 2,$(subst _, ,$(1)))
@@ -181,7 +181,7 @@ $(REPORTS)/stamps/ports_%.sum: reports-force
 $(PORT_HOLD)/top_%.tsv: THREADS = $(REPORT_THREADS)
 $(PORT_HOLD)/top_%.tsv: $(REPORTS)/stamps/ports_%.sum | $(PORT_HOLD)
 	MODE=$(call port_mode,$*) CORNER=$(call port_corner,$*) SDC=constraints/$(TOP)/$(call port_mode,$*).sdc \
-	  DATABASE=$(HOLD_TOP_ODB) SPEF=$(HOLD_TOP_SPEF) FLAVOURS="RVT LVT" MACROS=fakeram7_2048x39 BLOCK_LEF=$(HOLD_ENGINE_LEF) \
+	  DATABASE=$(HOLD_TOP_ODB) SPEF=$(HOLD_TOP_SPEF) FLAVOURS="$(LAYOUT_FLAVOURS)" MACROS=fakeram7_2048x39 BLOCK_LEF=$(HOLD_ENGINE_LEF) \
 	  BLOCK_LIB=$(HOLD_ENGINE_VIEWS)/$(ENGINE)_$(call port_corner,$*).lib OUTPUT=$@.tmp \
 	  timeout $(HOLD_SECONDS) $(call layout,scripts/reports/port_hold.tcl,$(PORT_HOLD)/top_$*.log) \
 	  || { tail -5 $(PORT_HOLD)/top_$*.log; exit 1; }

@@ -23,14 +23,14 @@ SIGNOFF_TOP_PARITY    ?= $(TOP_BUILD)/scan_chains.summary.txt
 
 # The flow's last targets, which make signoff builds first, and the top's
 # bump feed points, which its sign-off run compares with the committed copy
-SIGNOFF_FINAL         ?= $(ENGINE_BUILD)/final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/4_ir.rpt
+SIGNOFF_FINAL         ?= $(ENGINE_BUILD)/final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/4_ir.rpt $(TOP_DESIGN)
 
 SIGNOFF_MODES         ?= func shift capture mbist
 SIGNOFF_CORNERS       ?= SS FF
 SIGNOFF_ENGINES       ?= u_engine0 u_engine1 u_engine2 u_engine3
 SIGNOFF_SECONDS       ?= 3600
 
-OWN := build/signoff_own
+OWN := build/signoff_own$(GRADE_SUFFIX)
 
 # ---------------------------------------------------------------------------
 # Views of the kit
@@ -49,7 +49,10 @@ SIGNOFF_PYTHON  := python3 -B
 # $(call stamp,stamp,inputs,checks that rest on them)
 stamp = bash $(SIGNOFF_SCRIPTS)/stamp.sh $(1) $(2) || { $(call void,$(3)); exit 1; }
 
-SIGNOFF_CHECKS := flat_timing clock_targets scan_chains scan_shift reset_state layout_targets eco_timing
+# The released top is judged against its ECO start, the grade by its views
+# against the released ones.
+SIGNOFF_CHECKS := flat_timing clock_targets scan_chains scan_shift reset_state layout_targets \
+                  $(if $(GRADE),drop_in,eco_timing)
 TIMING_RUNS    := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(mode)_$(corner)))
 
 .PHONY: signoff signoff-own signoff-negative signoff-summary signoff-export signoff-force \
@@ -107,7 +110,7 @@ EXPORTS := $(OWN)/export/$(ENGINE).rpt $(OWN)/export/$(TOP).rpt
 # ---------------------------------------------------------------------------
 
 $(OWN)/stamps/timing.sum: signoff-force
-	$(call stamp,$@,$(filter-out %/view.sdc,$(wildcard constraints/$(TOP)/*.sdc)) /opt/signoff/sdc.tcl \
+	$(call stamp,$@,$(filter-out %/view.sdc,$(wildcard constraints/$(TOP)/*.sdc)) constraints/clock_period.sdc /opt/signoff/sdc.tcl \
 	  $(SIGNOFF_SCRIPTS)/flat_timing.tcl flow/common/libraries.tcl flow/common/arrivals.tcl flow/castres_rte/port_hold.tcl,flat_timing clock_targets)
 
 # One session a mode and corner, each engine's parasitics under its instance
@@ -131,15 +134,12 @@ $(OWN)/flat_timing.rpt: $(TIMING_RUNS:%=$(OWN)/timing/%.rpt) $(SIGNOFF_SCRIPTS)/
 	@$(call judged,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/judge_timing.py --folder $(OWN)/timing \
 	  --modes $(SIGNOFF_MODES) --corners $(SIGNOFF_CORNERS) --exports $(EXPORTS))
 
-# A copy of the constraints whose clock runs at 4 GHz must fail on setup,
-# and lose about the 750 ps taken off the period.
+# The same constraints with clk at 250 ps (4 GHz) must fail on setup, and
+# lose about the 750 ps (583 ps in the 1.2 GHz grade) taken off the period.
 signoff-flat-timing-negative: $(EXPORTS) $(OWN)/timing/func_SS.rpt | $(OWN)/negative
-	rm -rf $(OWN)/negative/timing $(OWN)/negative/constraints
+	rm -rf $(OWN)/negative/timing
 	mkdir -p $(OWN)/negative/timing
-	cp -r constraints/$(TOP) $(OWN)/negative/constraints
-	sed -i 's/^create_clock -name clk -period  *1000 /create_clock -name clk -period 250 /' $(OWN)/negative/constraints/func.sdc
-	! cmp -s constraints/$(TOP)/func.sdc $(OWN)/negative/constraints/func.sdc
-	$(call flat_timing,func,SS,$(OWN)/negative/constraints/func.sdc,$(OWN)/negative/timing/func_SS)
+	CLK_PERIOD_PS=250 $(call flat_timing,func,SS,constraints/$(TOP)/func.sdc,$(OWN)/negative/timing/func_SS)
 	mv $(OWN)/negative/timing/func_SS.rpt.tmp $(OWN)/negative/timing/func_SS.rpt
 	if $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/judge_timing.py --folder $(OWN)/negative/timing --modes func --corners SS \
 	     > $(OWN)/negative/flat_timing.log; then \
@@ -147,7 +147,7 @@ signoff-flat-timing-negative: $(EXPORTS) $(OWN)/timing/func_SS.rpt | $(OWN)/nega
 	fi
 	grep -q '^setup slack *FAIL' $(OWN)/negative/flat_timing.log
 	awk '/^setup wns ps/ { print $$NF }' $(OWN)/timing/func_SS.rpt $(OWN)/negative/timing/func_SS.rpt \
-	  | paste -s -d ' ' | awk '{ lost = $$1 - $$2; print "setup slack", $$1, "ps with 1000 ps,", $$2, "ps with 250 ps"; exit !(lost > 500) }'
+	  | paste -s -d ' ' | awk '{ lost = $$1 - $$2; print "setup slack", $$1, "ps at the period,", $$2, "ps with 250 ps"; exit !(lost > 500) }'
 	@echo "PASS flat timing fails on a clock of 250 ps: $$(grep '^setup slack' $(OWN)/negative/flat_timing.log)"
 
 # ---------------------------------------------------------------------------
@@ -370,6 +370,9 @@ signoff-summary:
 	  else echo "$$check  FAIL  did not run"; fi; \
 	done
 
+# Targets built beside the sign-off runs, which the own checks need
+SIGNOFF_BESIDE ?=
+
 # Every level from its sources to GDS, then each level's whole sign-off run
 # under the release bars in the functional and the shift workload, then the
 # project's own checks and their negative tests. The engine's runs go first,
@@ -382,7 +385,8 @@ signoff:
 	$(call void,$(SIGNOFF_CHECKS))
 	mkdir -p $(OWN)/runs
 	rm -f $(OWN)/failed_steps $(OWN)/runs/*.status $(OWN)/runs/*.started
-	$(MAKE) --no-print-directory -k -j2 signoff-runs || echo "layout or sign-off runs did not complete" >> $(OWN)/failed_steps
+	$(MAKE) --no-print-directory -k -j$(words 1 signoff-runs $(SIGNOFF_BESIDE)) signoff-runs $(SIGNOFF_BESIDE) \
+	  || echo "layout or sign-off runs did not complete" >> $(OWN)/failed_steps
 	for run in $(SIGNOFF_RUNS); do \
 	  if [ ! -f $(OWN)/runs/$$run.status ]; then echo "$$run sign-off run did not start" >> $(OWN)/failed_steps; \
 	  elif [ "$$(cat $(OWN)/runs/$$run.status)" != 0 ]; then echo "$$run sign-off run" >> $(OWN)/failed_steps; fi; \
@@ -393,9 +397,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary
 	@if [ -s $(OWN)/failed_steps ]; then echo "failed: $$(paste -s -d ',' $(OWN)/failed_steps)"; exit 1; fi
 
-SIGNOFF_RUNS := $(ENGINE)-func $(ENGINE)-shift $(TOP)-func $(TOP)-shift
+SIGNOFF_RUNS := $(ENGINE_LEVEL)-func $(ENGINE_LEVEL)-shift $(TOP_LEVEL)-func $(TOP_LEVEL)-shift
 
-signoff-runs: $(OWN)/runs/$(TOP)-func.status $(OWN)/runs/$(TOP)-shift.status
+signoff-runs: $(OWN)/runs/$(TOP_LEVEL)-func.status $(OWN)/runs/$(TOP_LEVEL)-shift.status
 
 # Cores for each level's runs. The top's mutant check builds two models of
 # about 23 GB each at its start, which the sign-off command builds side by
@@ -404,8 +408,8 @@ signoff-runs: $(OWN)/runs/$(TOP)-func.status $(OWN)/runs/$(TOP)-shift.status
 # and its shift run starts only when its func run has built both models
 # (scripts/signoff/wait_for_models.sh), so that the two runs overlap outside
 # that window. An empty value leaves the command's default.
-SIGNOFF_JOBS_$(ENGINE) ?=
-SIGNOFF_JOBS_$(TOP)    ?= 1
+SIGNOFF_JOBS_$(ENGINE_LEVEL) ?=
+SIGNOFF_JOBS_$(TOP_LEVEL)    ?= 1
 signoff_jobs = $(if $(SIGNOFF_JOBS_$(1)),-j $(SIGNOFF_JOBS_$(1)))
 
 # A level's configuration is signoff/LEVEL.toml unless SIGNOFF_CONFIG_LEVEL
@@ -424,10 +428,10 @@ $(OWN)/runs/$(1)-$(2).status: $(3) FORCE
 endef
 
 # The top's func run has built both models of its mutant check, or ended
-wait_for_top_func = bash $(SIGNOFF_SCRIPTS)/wait_for_models.sh build/signoff/$(TOP)-func \
-	$(OWN)/runs/$(TOP)-func.started $(OWN)/runs/$(TOP)-func.status
+wait_for_top_func = bash $(SIGNOFF_SCRIPTS)/wait_for_models.sh build/signoff/$(TOP_LEVEL)-func \
+	$(OWN)/runs/$(TOP_LEVEL)-func.started $(OWN)/runs/$(TOP_LEVEL)-func.status
 
-$(eval $(call signoff_run,$(ENGINE),func,$(ENGINE_BUILD)/final.gds))
-$(eval $(call signoff_run,$(ENGINE),shift,$(OWN)/runs/$(ENGINE)-func.status))
-$(eval $(call signoff_run,$(TOP),func,$(OWN)/runs/$(ENGINE)-shift.status $(SIGNOFF_FINAL)))
-$(eval $(call signoff_run,$(TOP),shift,$(OWN)/runs/$(ENGINE)-shift.status $(SIGNOFF_FINAL),$(wait_for_top_func)))
+$(eval $(call signoff_run,$(ENGINE_LEVEL),func,$(ENGINE_BUILD)/final.gds $(ENGINE_DESIGN)))
+$(eval $(call signoff_run,$(ENGINE_LEVEL),shift,$(OWN)/runs/$(ENGINE_LEVEL)-func.status))
+$(eval $(call signoff_run,$(TOP_LEVEL),func,$(OWN)/runs/$(ENGINE_LEVEL)-shift.status $(SIGNOFF_FINAL)))
+$(eval $(call signoff_run,$(TOP_LEVEL),shift,$(OWN)/runs/$(ENGINE_LEVEL)-shift.status $(SIGNOFF_FINAL),$(wait_for_top_func)))

@@ -13,7 +13,7 @@ SIZES_TOP_SYNTH    ?= $(TOP_BUILD)/synth/synth.v
 SIZES_ENGINE_LEF   ?= $(ENGINE_BUILD)/views/$(ENGINE).lef
 SIZES_ENGINE_LIB   ?= $(ENGINE_BUILD)/views/$(ENGINE)_SS.lib
 
-SIZES         := build/sizes
+SIZES         := build/sizes$(GRADE_SUFFIX)
 SIZES_SCRIPTS := scripts/sizes
 
 .PHONY: sizes sizes-negative

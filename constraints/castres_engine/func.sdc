@@ -6,7 +6,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk -period 1000 [get_ports clk]
+source [file join [file dirname [info script]] .. clock_period.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 

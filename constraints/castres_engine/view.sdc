@@ -10,7 +10,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk      -period 1000 [get_ports clk]
+source [file join [file dirname [info script]] .. clock_period.sdc]
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 
 # The two clocks never run together: test_mode selects one at the clock mux.

@@ -6,7 +6,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk -period  1000 [get_ports clk]
+source [file join [file dirname [info script]] .. clock_period.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period 40000 [get_ports tck]
 set_clock_uncertainty -setup  30 [get_clocks clk]
 set_clock_uncertainty -hold    8 [get_clocks clk]
@@ -35,7 +36,7 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # rst_n is asynchronous and reaches only the synchronizers of the top and of
 # each engine. It is bounded by one clk period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 set lane_clock clk

@@ -6,7 +6,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk -period  1000 [get_ports clk]
+source [file join [file dirname [info script]] .. clock_period.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period 40000 [get_ports tck]
 set_clock_uncertainty -setup  30 [get_clocks clk]
 set_clock_uncertainty -hold    8 [get_clocks clk]
@@ -47,7 +48,7 @@ set reset_clears [all_registers -async_pins]
 if {[llength [get_lib_cells -quiet */castres_engine]] > 0} {
   set reset_clears [concat $reset_clears [get_pins u_engine*/rst_n]]
 }
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
 set_false_path -hold -from [get_ports rst_n] -to $reset_clears
 
 set lane_clock clk

@@ -10,7 +10,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk              -period  1000 [get_ports clk]
+source [file join [file dirname [info script]] .. clock_period.sdc]
+create_clock -name clk              -period $clk_period [get_ports clk]
 create_clock -name tck              -period 40000 [get_ports tck]
 create_clock -name scan_clk_top     -period  5000 [get_ports scan_clk_top]
 create_clock -name scan_clk_engine0 -period  5000 [get_ports scan_clk_engine0]

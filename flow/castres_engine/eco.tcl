@@ -6,8 +6,6 @@ source flow/common/libraries.tcl
 source flow/common/stages.tcl
 source flow/castres_engine/setup.tcl
 
-set build_dir build/$design
-
 read_physical_views $flavours $table_master
 read_timing_views SS $flavours $table_master
 load_stage $build_dir 2_floorplan

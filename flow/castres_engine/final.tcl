@@ -7,8 +7,6 @@ source flow/common/stages.tcl
 source flow/common/scan.tcl
 source flow/castres_engine/setup.tcl
 
-set build_dir build/$design
-
 set corner_files [read_corner_views $timing_corners $flavours $table_master]
 read_physical_views $flavours $table_master
 load_stage $build_dir 5_route

@@ -5,8 +5,6 @@
 source flow/common/libraries.tcl
 source flow/castres_engine/setup.tcl
 
-set build_dir build/$design
-
 read_physical_views $flavours $table_master
 read_def $build_dir/final.def
 

@@ -7,6 +7,11 @@ set flavours            {RVT LVT}
 set table_master        fakeregfile_64x64
 set threads             4
 
+# A speed grade (CASTRES_GRADE, set by make) builds in a folder of its own
+# and takes its settings from grade_GRADE.tcl, read at the end.
+set grade               [expr {[info exists ::env(CASTRES_GRADE)] ? $::env(CASTRES_GRADE) : ""}]
+set build_dir           build/$design[expr {$grade eq "" ? "" : "_$grade"}]
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
@@ -108,6 +113,14 @@ set slew_margin         15
 set clock_layers        M4-M6
 set route_adjustment    0.25
 set route_seed          1
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+if {$grade ne ""} {
+  source flow/castres_engine/grade_$grade.tcl
+}
 
 # Fill of each flavour, since a gap takes the implant of the cells beside it.
 set fill_cells {}

@@ -9,7 +9,6 @@ source flow/common/libraries.tcl
 source flow/common/stages.tcl
 source flow/castres_engine/setup.tcl
 
-set build_dir build/$design
 set view_dir  $build_dir/views
 set corner    $::env(CORNER)
 file mkdir $view_dir

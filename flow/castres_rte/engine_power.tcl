@@ -8,11 +8,10 @@ source flow/castres_rte/setup.tcl
 
 # The engine as built so far, at the typical corner where the grid is
 # judged, with the activity that the top's estimate takes.
-set engine_flavours {RVT LVT}
 set table_master    fakeregfile_64x64
 read_physical_views $engine_flavours $table_master
 read_timing_views TT $engine_flavours $table_master
-load_stage build/$engine_master $engine_stage
+load_stage $engine_build $engine_stage
 read_sdc constraints/$engine_master/func.sdc
 set_platform_wires
 estimate_parasitics -placement

@@ -130,6 +130,8 @@ $(TOP_ECO_BUILD)/7_function.def: $(TOP_ECO_BUILD)/7_function.odb ;
 # Sign-off, the own checks, the reports and the hand-off take the patched
 # top; its sign-off runs keep the top's name. The base stays a
 # prerequisite of make signoff, as the start of the ECO and of [frozen].
+# A speed grade builds its top afresh and keeps the plain settings.
+ifeq ($(GRADE),)
 SIGNOFF_CONFIG_$(TOP) := signoff/$(TOP)_eco.toml
 SIGNOFF_TOP_DEF       := $(TOP_ECO_BUILD)/final.def
 SIGNOFF_FINAL         := $(ENGINE_BUILD)/final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/4_ir.rpt \
@@ -143,6 +145,7 @@ HANDOFF_TOP_NETLIST   := $(TOP_ECO_BUILD)/final.v
 HANDOFF_CHANGE        := eco/min_count.patch
 SIZES_TOP_DEF         := $(TOP_ECO_BUILD)/final.def
 SIZES_TOP_SYNTH       := $(TOP_ECO_BUILD)/synth/synth.v
+endif
 
 # ---------------------------------------------------------------------------
 # The patched testbench on release 1.3's RTL

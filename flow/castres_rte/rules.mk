@@ -4,8 +4,8 @@
 
 # TOP, TOP_BUILD, TOP_SDC_DIR and the engine's names come from the Makefile.
 TOP_FLOW    := flow/$(TOP)
-TOP_SDC     := $(filter-out %/view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc))
-TOP_SETUP   := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)
+TOP_SDC     := $(filter-out %/view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc)) constraints/clock_period.sdc
+TOP_SETUP   := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON) $(GRADE_TOP_SETTINGS)
 TOP_CLOCK   := $(TOP_FLOW)/clock_paths.tcl $(TOP_FLOW)/engine_insertion.tcl $(TOP_FLOW)/balance.tcl
 TOP_STAMPS  := $(TOP_BUILD)/stamps
 
@@ -123,12 +123,10 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/6_final.odb ;
 # no layout for the fake memories, which have none.
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-             $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-             $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(foreach vt,$(LAYOUT_FLAVOURS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
              $(ASAP7_DIR)/lef/$(TOP_MACROS).lef \
              $(ENGINE_LEF)
-TOP_CELL_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
-                $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_CELL_GDS := $(foreach vt,$(LAYOUT_FLAVOURS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
 
 $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/final_gds.sum
 	python3 $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \

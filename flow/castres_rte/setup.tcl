@@ -7,9 +7,15 @@ set flavours        {RVT LVT}
 set buffer_master   fakeram7_2048x39
 set engine_master   castres_engine
 
-set build_dir       build/$design
+# A speed grade (CASTRES_GRADE, set by make) builds both levels in folders
+# of their own and takes its settings from grade_GRADE.tcl, read at the end.
+set grade           [expr {[info exists ::env(CASTRES_GRADE)] ? $::env(CASTRES_GRADE) : ""}]
+set grade_suffix    [expr {$grade eq "" ? "" : "_$grade"}]
+set build_dir       build/$design$grade_suffix
+set engine_build    build/$engine_master$grade_suffix
+set engine_flavours {RVT LVT}
 set netlist         $build_dir/synth/synth.v
-set engine_views    build/$engine_master/views
+set engine_views    $engine_build/views
 set sdc             constraints/$design/func.sdc
 
 # ---------------------------------------------------------------------------
@@ -136,7 +142,7 @@ set scan_path_stages  6
 
 # The engine's mean register arrival behind its clock pins, from its own
 # flow.
-set engine_insertion  build/$engine_master/insertion.txt
+set engine_insertion  $engine_build/insertion.txt
 if {[info exists ::env(ENGINE_INSERTION)]} {
   set engine_insertion $::env(ENGINE_INSERTION)
 }
@@ -159,6 +165,14 @@ set hold_margin       10
 # earlier. The route stage therefore ends with a hold repair in a session
 # that loads FF alone (hold.tcl), where the budgets count from the register
 # that sign-off takes at FF.
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+if {$grade ne ""} {
+  source flow/castres_rte/grade_$grade.tcl
+}
 
 # ---------------------------------------------------------------------------
 # Shared steps

@@ -15,7 +15,7 @@ source flow/common/libraries.tcl
 
 set level  $::env(LEVEL)
 set corner $::env(CORNER)
-set flavours {RVT LVT}
+set flavours {RVT LVT SLVT}
 set export build/signoff_own/export
 
 if {$level eq "top"} {

@@ -17,7 +17,7 @@ set corner  $::env(CORNER)
 set groups  $::env(SHIFT_CLOCKS)
 set stagger $::env(STAGGER)
 
-set flavours     {RVT LVT}
+set flavours     {RVT LVT SLVT}
 set block_master castres_engine
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,22 @@
+# ---------------------------------------------------------------------------
+# grade_1200.tcl : top settings of the 1.2 GHz grade
+# ---------------------------------------------------------------------------
+
+# Read at the end of setup.tcl when make builds the grade. clk runs at
+# 833 ps (CLK_PERIOD_PS in flow/grade_1200.mk, read by the constraints);
+# outline, pins, macro places, grid, scan and clock paths stay as at 1.0 GHz.
+
+# Repairs may swap a cell on a failing path to its SLVT twin, as in the
+# grade's engine, whose cells the power estimate reads too.
+set flavours        {RVT LVT SLVT}
+set engine_flavours {RVT LVT SLVT}
+
+# IR estimate: the top's share of the grade's budget, and the memory
+# figures scaled with the clock
+set ir_share        0.018
+set buffer_power_w  0.0024
+set table_power_w   0.0012
+
+# A gap beside an SLVT cell takes its implant, so the fill has SLVT cells too.
+set filler_masters  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,39 @@
+# ---------------------------------------------------------------------------
+# grade_1200.mk : make settings of the 1.2 GHz grade
+# ---------------------------------------------------------------------------
+
+# Read by the Makefile when GRADE is 1200. The levels keep their modules,
+# instance names, ports, outlines, pins and macro places; each level's
+# grade_1200.tcl holds its layout settings.
+
+# clk at 833 ps, read by every constraint file (constraints/clock_period.sdc)
+export CLK_PERIOD_PS := 833
+
+# The layout sessions read the level's grade_1200.tcl after its setup.tcl.
+export CASTRES_GRADE := $(GRADE)
+GRADE_ENGINE_SETTINGS := flow/castres_engine/grade_$(GRADE).tcl
+GRADE_TOP_SETTINGS    := flow/castres_rte/grade_$(GRADE).tcl
+
+# Synthesis maps to RVT and LVT as at 1.0 GHz. The layout's repairs may
+# swap a cell on a failing path to its SLVT twin, which has the same
+# footprint, so the GDS merges and the checks read all three flavours.
+LAYOUT_FLAVOURS := RVT LVT SLVT
+
+# The top is synthesized afresh from release 1.4's function: rtl/ with the
+# functional change applied, in the copy that the ECO stage makes.
+TOP_SYNTH_RTL := $(TOP_RTL:%=$(TOP_ECO_BUILD)/src/%)
+
+# Design descriptions with clk at the grade's period, and the grade's
+# sign-off configurations
+ENGINE_DESIGN     := $(ENGINE_BUILD)/design.json
+TOP_DESIGN        := $(TOP_BUILD)/design.json
+TOP_EARLY_NETLIST := $(TOP_BUILD)/synth/synth.v
+SIGNOFF_CONFIG_$(TOP_LEVEL) := signoff/$(TOP_LEVEL).toml
+
+$(ENGINE_DESIGN): designs/$(ENGINE).json scripts/grade/design_period.py
+	mkdir -p $(@D)
+	python3 -B scripts/grade/design_period.py --design $< --clock clk --period-ps $(CLK_PERIOD_PS) --output $@
+
+$(TOP_DESIGN): $(TOP_ECO_BUILD)/design.json scripts/grade/design_period.py
+	mkdir -p $(@D)
+	python3 -B scripts/grade/design_period.py --design $< --clock clk --period-ps $(CLK_PERIOD_PS) --output $@
