@@ -37,3 +37,10 @@ $(ENGINE_DESIGN): designs/$(ENGINE).json scripts/grade/design_period.py
 $(TOP_DESIGN): $(TOP_ECO_BUILD)/design.json scripts/grade/design_period.py
 	mkdir -p $(@D)
 	python3 -B scripts/grade/design_period.py --design $< --clock clk --period-ps $(CLK_PERIOD_PS) --output $@
+
+# Reports and hand-off of the grade: its IR shares and its name in the
+# hand-off manifest, with release 1.4's functional change that its top holds
+IR_LIMIT_$(ENGINE_LEVEL) := 0.6
+IR_LIMIT_$(TOP_LEVEL)    := 1.8
+HANDOFF_GRADE            := 1.2 GHz grade (castres_engine_1200, castres_rte_1200), clk 0.833 ns
+HANDOFF_CHANGE           := eco/min_count.patch

@@ -185,7 +185,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py handoff-force
 	done
 	$(HANDOFF_MANIFEST) write --folder $(HANDOFF) --levels $(ENGINE) $(TOP) --corners $(HANDOFF_CORNERS) \
 	  --modes $(HANDOFF_MODES) --estimate $(HANDOFF_ESTIMATE) --sdc-corner $(HANDOFF_SDC_CORNER) \
-	  --inputs $(HANDOFF_INPUTS) $(if $(HANDOFF_CHANGE),--change $(HANDOFF_CHANGE)) > $(HANDOFF_WORK)/MANIFEST.txt
+	  --inputs $(HANDOFF_INPUTS) $(if $(HANDOFF_CHANGE),--change $(HANDOFF_CHANGE)) \
+	  $(if $(HANDOFF_GRADE),--grade "$(HANDOFF_GRADE)") > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $@
 	@echo "hand-off views in $(HANDOFF): $(words $(HANDOFF_FILES)) files, manifest $@"
 

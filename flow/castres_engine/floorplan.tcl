@@ -36,6 +36,9 @@ set row_height 0.27
 set site_width 0.054
 set core_side  [expr {sqrt($cell_area / $utilization)}]
 set core_side  [expr {ceil($core_side / $row_height / 2) * 2 * $row_height}]
+if {$fixed_core_side ne ""} {
+  set core_side $fixed_core_side
+}
 set die_side   [expr {$core_side + 2 * $core_space}]
 puts [format "Cell area %.1f um2, core %.2f um square, die %.2f um" $cell_area $core_side $die_side]
 

@@ -11,3 +11,8 @@
 # to RVT and LVT alone, and only the repairs after placement, which work
 # from the worst paths, reach for SLVT.
 set flavours            {RVT LVT SLVT}
+
+# The drop-in keeps the released engine's outline, 84.24 um square with a
+# core of 82.08 um, whatever the grade's synthesis gives. Sized by the
+# utilization the core came out at 83.16 um, which moved every pin.
+set fixed_core_side     82.08

@@ -16,8 +16,10 @@ set build_dir           build/$design[expr {$grade eq "" ? "" : "_$grade"}]
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Standard cells after the scan swap plus the two tables, over the core.
+# Standard cells after the scan swap plus the two tables, over the core,
+# unless a grade fixes the core's side.
 set utilization         0.54
+set fixed_core_side     {}
 set core_space          1.08
 set site                asap7sc7p5t
 

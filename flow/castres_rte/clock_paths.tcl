@@ -186,12 +186,12 @@ proc register_mean {clock scene} {
 # Tuning
 # ---------------------------------------------------------------------------
 
-# Buffers that may stand at a stage of a hand-built path. RVT and LVT
-# differ in how much faster they get at FF, which lets a path meet its
-# target at both corners.
+# Buffers that may stand at a stage of a hand-built path, in the flavours
+# of path_flavours (setup.tcl). The flavours differ in how much faster they
+# get at FF, which lets a path meet its target at both corners.
 set path_masters {}
 foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} {
-  foreach flavour {R L} {
+  foreach flavour $path_flavours {
     lappend path_masters BUF${size}_ASAP7_75t_$flavour
   }
 }
@@ -226,7 +226,8 @@ proc stage_choices {inst same_footprint {reach 6}} {
   global path_masters
   set current [[$inst getMaster] getName]
   if {$same_footprint} {
-    return [lsearch -all -inline -glob $path_masters [string range $current 0 end-1]?]
+    regsub {_[A-Z]+$} $current "" size
+    return [lsearch -all -inline -glob $path_masters ${size}_*]
   }
   set index [lsearch -exact $path_masters $current]
   if {$index < 0} {

@@ -70,8 +70,11 @@ proc rising_slews {pin {scene ""}} {
 # this table at each pin's transition did, and 0.0 to 0.2 ps at FF. The
 # cause was not traced; a likely one is the view's pin capacitance (2.37 fF,
 # the top of its range of 1.79 to 2.37), which would load the top's last
-# stage more than the engine's own wire and buffer do in flat timing.
-set engine_correlation {SS -0.65 FF -0.10}
+# stage more than the engine's own wire and buffer do in flat timing. A
+# grade with engines of its own sets its figure in its settings first.
+if {![info exists ::engine_correlation]} {
+  set ::engine_correlation {SS -0.65 FF -0.10}
+}
 
 # The engine's insertion behind one of its clock pins in a scene. The
 # early arrival inside it follows the early transition and the late the

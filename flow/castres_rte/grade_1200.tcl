@@ -20,3 +20,17 @@ set table_power_w   0.0012
 # A gap beside an SLVT cell takes its implant, so the fill has SLVT cells too.
 set filler_masters  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# The hand-built clock paths may take SLVT buffers as well. With RVT and
+# LVT alone the trim of the routed top found no swap that widened the
+# narrowest shift gap past 999.07 ps (flat timing read 0.9991 ns at FF),
+# and a third flavour gives each stage another step at SS against FF.
+set path_flavours   {R L SL}
+
+# What flat timing reads behind the grade's engine clock pins less what its
+# views and insertion table give (engine_insertion.tcl). On the grade's
+# first routed top, with the 1.0 GHz block's -0.65 and -0.10 ps, flat
+# timing put the four engines' shift groups 0.5 to 0.6 ps later at SS and
+# 0.0 to 0.1 ps later at FF than the flow did, and the gap from engine 3
+# to the top read 0.9991 ns where the flow read 0.9998 ns.
+set engine_correlation {SS -0.07 FF -0.05}

@@ -135,6 +135,7 @@ set tree_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # horizontal channel) and from each engine's scan clock port to its pin.
 # The mux sits in the vertical channel where both feeds are equally long.
 set path_master       BUFx4_ASAP7_75t_R
+set path_flavours     {R L}
 set feed_stages       4
 set trunk_stages      4
 set branch_stages     2

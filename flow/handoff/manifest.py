@@ -200,7 +200,10 @@ def write(arguments):
         contents = CONTENTS.get(path.suffix, lambda _: "-")(path)
         rows.append((path.name, str(path.stat().st_size), sha256(path), level, view, tag, contents))
 
-    lines = [TITLE, "=" * len(TITLE), ""]
+    title = f"{TITLE}, {arguments.grade}" if arguments.grade else TITLE
+    lines = [title, "=" * len(title), ""]
+    if arguments.grade:
+        lines.append(f"{'Grade':<10} {arguments.grade}")
     lines.append(f"{'Commit':<10} {commit}")
     if changes:
         lines.append(f"{'Work tree':<10} modified, {len(changes)} paths differ from the commit:")
@@ -313,6 +316,7 @@ def main():
     writer.add_argument("--inputs", nargs="+", required=True)
     writer.add_argument("--sdc-corner", required=True, help="corner of the mode constraints' session")
     writer.add_argument("--change", default="", help="patch of a functional change, headed by its description")
+    writer.add_argument("--grade", default="", help="speed grade of the views, as the manifest names it")
 
     checker = commands.add_parser("check")
     checker.add_argument("--folder", required=True)

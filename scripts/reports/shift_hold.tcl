@@ -207,6 +207,9 @@ foreach port $scan_outputs {
 # own mean insertion, read from the engine's table at the pin's transition,
 # is added there.
 if {$level eq "top"} {
+  if {[info exists ::env(CASTRES_GRADE)] && $::env(CASTRES_GRADE) ne ""} {
+    source flow/castres_rte/grade_$::env(CASTRES_GRADE).tcl
+  }
   source flow/castres_rte/engine_insertion.tcl
   set insertion [read_insertion $::env(INSERTION)]
 }
