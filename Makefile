@@ -344,10 +344,11 @@ ci: engine-ci engine-views engine-early top-early function-$(ENGINE) function-$(
 
 # The 1.2 GHz grade's targets: make TARGET-1200 is make GRADE=1200 TARGET
 # (signoff-1200, handoff-1200, ir-maps-1200 and so on). CI runs the grade's
-# engine through global placement with its checks, early run and proof.
+# engine through global placement with its checks, early run and proof,
+# once the released engine whose pins it copies stands.
 ifeq ($(GRADE),)
 .PHONY: ci-grade
-ci-grade:
+ci-grade: engine-views
 	$(MAKE) --no-print-directory GRADE=1200 engine-ci engine-early
 
 %-1200: FORCE

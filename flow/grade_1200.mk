@@ -11,8 +11,24 @@ export CLK_PERIOD_PS := 833
 
 # The layout sessions read the level's grade_1200.tcl after its setup.tcl.
 export CASTRES_GRADE := $(GRADE)
-GRADE_ENGINE_SETTINGS := flow/castres_engine/grade_$(GRADE).tcl
-GRADE_TOP_SETTINGS    := flow/castres_rte/grade_$(GRADE).tcl
+
+# Each level's pins are copied from the released layout, which a make
+# without the grade's settings builds (or finds up to date) first. The top
+# waits for the engine, so that the two never build the same folder.
+RELEASED_ENGINE_DEF := build/$(ENGINE)/final.def
+RELEASED_TOP_DEF    := build/$(TOP)/final.def
+released_make = env -u CLK_PERIOD_PS -u CASTRES_GRADE $(MAKE) --no-print-directory GRADE=
+
+$(RELEASED_ENGINE_DEF): FORCE
+	$(released_make) $@
+
+$(RELEASED_TOP_DEF): $(RELEASED_ENGINE_DEF) FORCE
+	$(released_make) $@
+
+# The layout sessions read the level's grade_1200.tcl, which names the
+# released layout whose pins it copies.
+GRADE_ENGINE_SETTINGS := flow/castres_engine/grade_$(GRADE).tcl $(RELEASED_ENGINE_DEF)
+GRADE_TOP_SETTINGS    := flow/castres_rte/grade_$(GRADE).tcl $(RELEASED_TOP_DEF)
 
 # Synthesis maps to RVT and LVT as at 1.0 GHz. The layout's repairs may
 # swap a cell on a failing path to its SLVT twin, which has the same

@@ -5,20 +5,19 @@
 # The engine's view and the top's hand-off abstract of the grade must have
 # the size, pin names, layers and pin places of the released block's, so
 # that chip integration changes only the views. The released abstracts are
-# built by a make without the grade's settings, in their own folders.
+# built by a make without the grade's settings (released_make in
+# flow/grade_1200.mk), in their own folders.
 RELEASED_ENGINE_LEF := build/$(ENGINE)/views/$(ENGINE).lef
 RELEASED_TOP_LEF    := build/handoff/$(TOP).lef
 GRADE_ENGINE_LEF    := $(ENGINE_BUILD)/views/$(ENGINE).lef
 GRADE_TOP_LEF       := $(HANDOFF)/$(TOP).lef
-
-released_make = env -u CLK_PERIOD_PS -u CASTRES_GRADE $(MAKE) --no-print-directory GRADE=
 
 .PHONY: released-abstracts
 
 # make signoff builds them beside the grade's sign-off runs.
 SIGNOFF_BESIDE += released-abstracts
 
-released-abstracts:
+released-abstracts: $(RELEASED_TOP_DEF)
 	$(released_make) engine-views top-eco-gds
 	$(released_make) $(RELEASED_TOP_LEF)
 

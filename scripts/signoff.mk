@@ -408,6 +408,10 @@ signoff-runs: $(OWN)/runs/$(TOP_LEVEL)-func.status $(OWN)/runs/$(TOP_LEVEL)-shif
 # and its shift run starts only when its func run has built both models
 # (scripts/signoff/wait_for_models.sh), so that the two runs overlap outside
 # that window. An empty value leaves the command's default.
+# Further options of every whole run, such as --record for a level's first
+# runs, whose figures the record check compares later runs with
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_JOBS_$(ENGINE_LEVEL) ?=
 SIGNOFF_JOBS_$(TOP_LEVEL)    ?= 1
 signoff_jobs = $(if $(SIGNOFF_JOBS_$(1)),-j $(SIGNOFF_JOBS_$(1)))
@@ -423,7 +427,7 @@ $(OWN)/runs/$(1)-$(2).status: $(3) FORCE
 	mkdir -p $$(@D)
 	$(4)
 	touch $(OWN)/runs/$(1)-$(2).started
-	signoff run $(or $(SIGNOFF_CONFIG_$(1)),signoff/$(1).toml) -D workload=$(2) --release $$(call signoff_jobs,$(1)) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
+	signoff run $(or $(SIGNOFF_CONFIG_$(1)),signoff/$(1).toml) -D workload=$(2) --release $$(call signoff_jobs,$(1)) $(SIGNOFF_FLAGS) > $(OWN)/runs/$(1)-$(2).log 2>&1; echo $$$$? > $$@
 	tail -n 1 $(OWN)/runs/$(1)-$(2).log
 endef
 

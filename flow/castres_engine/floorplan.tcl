@@ -4,6 +4,7 @@
 
 source flow/common/libraries.tcl
 source flow/common/stages.tcl
+source flow/common/pins.tcl
 source flow/castres_engine/setup.tcl
 
 read_physical_views $flavours $table_master
@@ -137,6 +138,11 @@ foreach {edge patterns} $pin_sides {
   set_io_pin_constraint -pin_names $names -region $edge:*
 }
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 -min_distance_in_tracks
+
+# A grade puts every pin where the released engine has it.
+if {$pin_source ne ""} {
+  place_pins_as $pin_source
+}
 
 set_routing_layers -signal $signal_layers
 

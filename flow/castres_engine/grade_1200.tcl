@@ -16,3 +16,7 @@ set flavours            {RVT LVT SLVT}
 # core of 82.08 um, whatever the grade's synthesis gives. Sized by the
 # utilization the core came out at 83.16 um, which moved every pin.
 set fixed_core_side     82.08
+
+# The drop-in keeps every pin where the released engine has it. Placed by
+# the pin placer from the grade's own netlist, 127 of 138 pins moved.
+set pin_source          build/castres_engine/final.def

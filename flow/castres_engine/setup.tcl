@@ -38,6 +38,9 @@ set pin_sides {
 }
 set pin_layers          {M4 M5}
 
+# A layout whose pins a grade copies (a DEF), or none
+set pin_source          {}
+
 # ---------------------------------------------------------------------------
 # Layers and supply
 # ---------------------------------------------------------------------------

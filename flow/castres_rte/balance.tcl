@@ -223,8 +223,8 @@ proc balance_pass {same_footprint pairs} {
 # at SS and FF. The shift-only stages (the scan feed, and each engine's
 # scan clock path) set each group's arrival alone, so the trim lists for
 # each group the arrivals at SS and FF that its own changes give: one
-# stage to another master (with same_footprint, its other flavour only),
-# or two or three stages each to its other flavour. It then takes, for
+# stage to another master (with same_footprint, its other flavours only),
+# or two or three stages each to another of its flavours. It then takes, for
 # each listed arrival as a common aim, the nearest change of every group,
 # then moves each group in turn to the change that widens the narrowest
 # gap most, and keeps the set that gives the widest narrowest gap at SS
@@ -265,7 +265,7 @@ proc trim_changes {stages same_footprint} {
     set current [[$inst getMaster] getName]
     set flip [lsearch -all -inline -not -exact [stage_choices $inst 1] $current]
     if {[llength $flip]} {
-      lappend flips [list $inst [lindex $flip 0]]
+      lappend flips [lmap master $flip {list $inst $master}]
     }
     foreach master [stage_choices $inst $same_footprint 3] {
       if {$master ne $current && $master ni $flip} {
@@ -273,13 +273,20 @@ proc trim_changes {stages same_footprint} {
       }
     }
   }
+  # Each stage's flips are its other flavours, one or, with SLVT, two.
   set count [llength $flips]
   for {set one 0} {$one < $count} {incr one} {
-    lappend changes [list [lindex $flips $one]]
-    for {set two [expr {$one + 1}]} {$two < $count} {incr two} {
-      lappend changes [list [lindex $flips $one] [lindex $flips $two]]
-      for {set three [expr {$two + 1}]} {$three < $count} {incr three} {
-        lappend changes [list [lindex $flips $one] [lindex $flips $two] [lindex $flips $three]]
+    foreach first [lindex $flips $one] {
+      lappend changes [list $first]
+      for {set two [expr {$one + 1}]} {$two < $count} {incr two} {
+        foreach second [lindex $flips $two] {
+          lappend changes [list $first $second]
+          for {set three [expr {$two + 1}]} {$three < $count} {incr three} {
+            foreach third [lindex $flips $three] {
+              lappend changes [list $first $second $third]
+            }
+          }
+        }
       }
     }
   }

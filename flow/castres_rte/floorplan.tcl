@@ -4,6 +4,7 @@
 
 source flow/common/libraries.tcl
 source flow/common/stages.tcl
+source flow/common/pins.tcl
 source flow/castres_rte/setup.tcl
 
 read_top_views
@@ -169,6 +170,11 @@ set_io_pin_constraint -pin_names $east_column_pins \
 
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
   -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# A grade puts every pin where the released top has it.
+if {$pin_source ne ""} {
+  place_pins_as $pin_source
+}
 
 # ---------------------------------------------------------------------------
 # Placement regions

@@ -34,3 +34,8 @@ set path_flavours   {R L SL}
 # 0.0 to 0.1 ps later at FF than the flow did, and the gap from engine 3
 # to the top read 0.9991 ns where the flow read 0.9998 ns.
 set engine_correlation {SS -0.07 FF -0.05}
+
+# The drop-in keeps every pin where the released top has it (release 1.4's
+# ECO kept release 1.3's pins, so the base top's DEF serves). Placed by the
+# pin placer, 57 of 144 pins moved.
+set pin_source      build/castres_rte/final.def

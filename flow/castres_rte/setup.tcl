@@ -41,6 +41,9 @@ set macro_halo      {1.0 1.08}
 # Pins by edge and layer (horizontal, vertical). Lanes take quarters of the
 # west and east edges, lane 0 northmost; see floorplan.tcl.
 set pin_layers      {M4 M5}
+
+# A layout whose pins a grade copies (a DEF), or none
+set pin_source      {}
 set clock_pins      {clk rst_n}
 set jtag_pins       {tck tms tdi tdo trst_n test_mode scan_enable scan_clk_top}
 set top_chains      {24 27}
