@@ -14,10 +14,12 @@ export CASTRES_GRADE := $(GRADE)
 
 # Each level's pins are copied from the released layout, which a make
 # without the grade's settings builds (or finds up to date) first. The top
-# waits for the engine, so that the two never build the same folder.
+# waits for the engine, so that the two never build the same folder. The
+# grade's exported settings are taken out of its environment, the engine's
+# insertion table among them.
 RELEASED_ENGINE_DEF := build/$(ENGINE)/final.def
 RELEASED_TOP_DEF    := build/$(TOP)/final.def
-released_make = env -u CLK_PERIOD_PS -u CASTRES_GRADE $(MAKE) --no-print-directory GRADE=
+released_make = env -u CLK_PERIOD_PS -u CASTRES_GRADE -u ENGINE_INSERTION $(MAKE) --no-print-directory GRADE=
 
 $(RELEASED_ENGINE_DEF): FORCE
 	$(released_make) $@
