@@ -264,3 +264,140 @@ numbers are those of the sign-off consoles.
        every read, done and fail are unchanged. Other extra writes change
        only contents that a pass invalidates at its first sample, and the
        grant is never held during a pass.
+
+3 The 1.2 GHz grade
+===================
+
+The grade's plan (specification, section 14) was reviewed before its first
+synthesis. Cases G1 to G5 were worked through the plan as it was written,
+and G6 to G14 are the findings of one reviewer with no part in the plan,
+given only the requirements, the grade's plan, its limits and release
+1.4's measured figures. The status column gives the result of the grade's
+runs named in the record of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The accumulate loop holds the table's derated clock-to-output (240
+       ps) and its write setup (50 ps), so 833 - 30 - 240 - 50 = 513 ps
+       remain for the add, the forward multiplexer and the wires, against
+       680 ps at 1.0 GHz. SLVT does not speed the macro.
+     - Serious
+     - Vt swaps and sizing on the adder and forward cone, no extra stage.
+     - Engine's placed and final timing at SS
+     - passed: accumulate forward +39.0 ps at SS (engine flow, final); engine sign-off setup +44.5 ps
+   * - G2
+     - The east outputs keep their 500 ps output delay, which leaves 303 ps
+       from the mean clock arrival at the east registers to the pins.
+     - Serious
+     - The east ports are driven straight from registers in the east
+       strip, sized for the 20 fF load.
+     - Port slack at SS in sign-off, port hold at FF
+     - passed: top sign-off setup +73.6 ps; flat timing +39.0 ps at worst, on engine paths, with no east output among its worst
+   * - G3
+     - An IR split of 2.0% and 0.4% fails at the engine: its 0.35% at 1.0
+       GHz scales to about 0.42% at 1.2 GHz.
+     - Serious
+     - The grade shares the 2.4% as 1.8% top and 0.6% engine (the grade's
+       limits).
+     - Sign-off's ir at both levels in both workloads
+     - passed: engine 0.45% and 0.08%, top 1.52% and 0.41% (func, shift)
+   * - G4
+     - The drop-in keeps the engine's outline, so any upsizing raises its
+       54% utilization.
+     - Lesser
+     - Vt swaps before upsizing, since SLVT keeps the footprint.
+     - Layout targets on the grade's engine
+     - passed: engine at 54.8% in the released outline, 6.9% SLVT
+   * - G5
+     - Faster cells at FF shorten hold paths, and release 1.4's top spends
+       5.02% of its cell area on hold buffers already.
+     - Lesser
+     - Hold buffers counted at each level against 8%, port hold at FF.
+     - Layout targets, port hold report
+     - passed: hold buffers 1.50% (engine), 6.69% (top); port hold +13.9 ps at FF or more
+   * - G6
+     - With the 500 ps output delay, the east path is left 303 ps. Counted
+       from the clock port, an insertion delay of about 200 ps, 50 ps
+       clock-to-output and the load leave nothing.
+     - Serious as reported
+     - No change. Sign-off and the constraints count port budgets from the
+       mean clock arrival at the port registers (specification, section
+       14.2), so the insertion delay is outside the 303 ps. G2 remains.
+     - As G2
+     - as G2
+   * - G7
+     - Release 1.4's worst flat path (+44.4 ps) is worse than the engine's
+       own run (+50.1 ps) and the top's with the engines' views (+94.6
+       ps). At 833 ps both levels could pass while flat timing fails by
+       about 120 ps.
+     - Serious
+     - Flat timing across the hierarchy runs on the grade from its first
+       routed top, and boundary paths are read there. Every boundary
+       register sits in a level that repairs to a margin.
+     - Flat timing at 833 ps in every mode at SS and FF
+     - passed: flat setup +39.0 ps, hold +12.4 ps; failed at -19.7 ps on the east outputs before the top's 75 ps margin (record release 1.5, section 3.5)
+   * - G8
+     - The engine measures 53.8% by the project's own check, so about 14
+       um2 remain before 54.0% while its worst path must gain about 117 ps.
+     - Serious
+     - Vt swaps (same footprint) before upsizing, utilization checked at
+       the first placement. A miss is listed with its figure.
+     - Layout targets on the grade's engine
+     - passed: 54.8%, target 54% within 3 points
+   * - G9
+     - Five 1 ns gaps fill the 5 ns shift period, so any spread of the
+       group means leaves one gap under 1 ns. Release 1.4 measured 0.9995
+       ns at SS, which meets 1 ns at the check's 1 ps resolution.
+     - Serious, inherited
+     - No change to the plan. The grade's trees are balanced as before,
+       and the record gives the gaps unrounded beside the verdict.
+     - Clock targets (shift gaps) on the grade
+     - passed at the 1 ps resolution: narrowest 0.9996 ns at SS, 0.9997 ns at FF
+   * - G10
+     - Scaled to 1.2 GHz the drops are 1.51% and 0.42%, and a further 22%
+       from SLVT leakage and hold buffers would take the top to 1.85%.
+     - Lesser
+     - The split stays. The top's M8 and M9 straps carry no signals, and
+       the top's IR estimate at its first placement is judged against
+       1.8% at the grade's memory figures.
+     - The top's IR estimate, sign-off's ir
+     - passed: top 1.52% at sign-off; the estimate at placement puts 9 of 21,167 pins past 1.8%, all at the hub clock gate, as at 1.0 GHz
+   * - G11
+     - The plan kept the shift SRAM estimates at 0.2 and 0.1 mW, while the
+       grade's figures are a tenth of the functional ones, 0.24 and 0.12
+       mW, 17% less power in the shift workload.
+     - Lesser
+     - The grade takes 0.24 and 0.12 mW in shift, the larger figures.
+     - Sign-off's ir in the shift workload
+     - passed: top 0.41%, engine 0.08% in shift
+   * - G12
+     - One ``make signoff`` of both grades does not fit a working session.
+     - Lesser
+     - No change. Each grade has its own target, ``make signoff`` and
+       ``make signoff-1200``, and both build from a clean checkout.
+     - Release runs
+     - open: ``make signoff-1200`` not yet run as one command
+   * - G13
+     - 9,400 cycles of 0.833 ns are 7,830.2 ns, so the goal of 7,831 ns
+       equals the cycle limit at that period.
+     - Lesser
+     - No change. The goal is judged by sign-off from the bench's cycles.
+     - Goal ``pass_time_ns``
+     - passed: 7,807.7 ns (9,373 cycles)
+   * - G14
+     - G1's 513 ps leaves out the 5% late derate, so the add, the forward
+       multiplexer and the wires must fit in about 489 ps of underated
+       delay.
+     - Lesser
+     - As G1. The engine's repair works on the derated paths.
+     - As G1
+     - as G1

@@ -851,3 +851,125 @@ instance instead of the estimated 0.13 um2, so the routed engine came out
 at 84.24 um square at 54.4% utilization.
 From it and channels of at most 12 um the outline was fixed at RTL freeze
 at 310 um by 198 um (61,380 um2, 1.57:1).
+
+14 The 1.2 GHz grade
+====================
+
+The 1.2 GHz grade is a second implementation of the released design for a
+faster drive, a drop-in for the 1.0 GHz block. Its levels are
+``castres_engine_1200`` and ``castres_rte_1200``. They keep the modules
+``castres_engine`` and ``castres_rte``, the instance names, ports,
+outline of 310 um by 198 um, the engine's outline of 84.24 um square, pin
+positions, macro placement and channels of the 1.0 GHz block, so that chip
+integration changes nothing but the views. The top is synthesized, placed
+and routed afresh from release 1.4's function, that is ``rtl/`` with the
+functional change of section 2.2, and the engine from ``rtl/``. No RTL
+differs from the 1.0 GHz block's. The grade's flow keeps the engine's core
+at 82.08 um and places every pin of both levels where the released
+layouts have it, since the pin placer would otherwise follow the grade's
+own netlists.
+
+14.1 Clocks
+-----------
+
+``clk`` has a period of 0.833 ns in func and mbist, with 30 ps of setup
+and 8 ps of hold uncertainty, and hold is also checked at FF. The scan
+clocks keep their 5 ns period and 1 ns stagger, and ``tck`` its 40 ns.
+The period is the one value in which the grade's constraints differ from
+the 1.0 GHz block's.
+
+14.2 Budgets
+------------
+
+The budgets at 0.833 ns are derived below. The west input delay and the
+east output delay stay in picoseconds, because they are the front end's
+logic and the channel to the decoder, which do not scale with this block's
+clock. Port budgets count from the mean clock arrival at the port
+registers, so the insertion delay lies outside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Path
+     - Budget
+     - Derivation
+   * - West input to its register
+     - 403 ps
+     - 833 - 400 input delay - 30 uncertainty
+   * - East register to output
+     - 303 ps
+     - 833 - 500 output delay - 30 uncertainty
+   * - Engine side of a boundary path
+     - 333.2 ps
+     - 40% of 833 ps (section 10)
+   * - Top side of a boundary path
+     - 499.8 ps
+     - 60% of 833 ps
+   * - Accumulate add and forward
+     - 513 ps, about 489 ps underated
+     - 833 - 30 - 240 clock-to-output - 50 write setup, then 5% late
+       derate
+   * - Pass
+     - 9,400 cycles, 7,830.2 ns
+     - The cycle limit at 0.833 ns. The goal ``pass_time_ns`` is at most
+       7,831 ns.
+
+Latency stays at most ``WINDOW`` + 12 cycles, and neither one-cycle loop
+nor the west-to-east path gains a stage.
+
+Across the hierarchy the east output budget counts from the register
+nearest the mean arrival of every register, which can lie inside an
+engine. Its clock path shares only the ``clk`` port with the east
+registers, so the 5% derates on about 450 ps of insertion on each side
+are not credited back, about 40 ps, as they are against a top register.
+The grade's top therefore repairs to a setup margin of 75 ps, against 30
+ps at 1.0 GHz, and keeps that share on its own port paths.
+
+14.3 Threshold voltage
+----------------------
+
+Synthesis maps to RVT and LVT alone, as at 1.0 GHz. After placement the
+layout's timing repairs may swap a cell on a failing path for its SLVT
+twin, which has the same footprint, so a swap moves no cell and keeps the
+engine's utilization at 54%. The paths that set the period are the ACS
+recursion, the accumulate forward with the table's clock-to-output, the
+merge hub's adders and the divider. The buffers of the hand-built
+clock paths may be SLVT as well, which gives the balance of the five shift
+groups a third step between SS and FF. SLVT may take at most 32% of the
+instances at each level and in the block. Hold at FF gets worse with
+SLVT, and hold buffers stay under 8% of each level's cell area.
+
+14.4 IR drop and memory power
+-----------------------------
+
+Power grows with the clock, so the grade shares the 2.4% static budget at
+simulated power as 1.8% at the top and 0.6% at the engine. Release 1.4
+measured 1.26% and 0.35% in the functional workload, about 1.51% and
+0.42% at 1.2 GHz before any SLVT leakage. The top's M8 and M9 straps carry
+no signals and are the cheaper place to hold its share. They stay as at
+1.0 GHz, and the top's IR estimate at its first placement is judged
+against 1.8% at the grade's memory figures.
+
+The SRAM power estimates scale with the clock. They are given below, and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Functional, each
+     - Shift, each
+   * - ``fakeram7_2048x39``
+     - 4
+     - 2.4 mW
+     - 0.24 mW
+   * - ``fakeregfile_64x64``
+     - 8
+     - 1.2 mW
+     - 0.12 mW
+   * - Total
+     - 12
+     - 19.2 mW
+     - 1.92 mW
