@@ -252,7 +252,7 @@ The block was timed with 30 ps of setup and 8 ps of hold uncertainty on
 ``clk``, and 150 ps and 8 ps on the scan clocks and ``tck``. Its five
 trees are balanced to one insertion delay, so a difference between the
 chip's paths to the five scan clock pins of one instance narrows a shift
-gap one for one. The narrowest gap is already under 1 ns (section 11), so
+gap one for one. The narrowest gap is already under 1 ns (section 12), so
 those five paths must be matched as closely as the chip allows.
 
 5 Reset
@@ -582,7 +582,44 @@ block's ports, pin shapes, outline, clock tree, power and slack in every
 mode and corner are those of release 1.3, so a chip that integrated
 release 1.3 takes release 1.4's views without other change.
 
-11 Open items
+11 The 1.2 GHz grade
+====================
+
+The 1.2 GHz grade (specification, section 14) is a drop-in for the 1.0 GHz
+block. Its levels ``castres_engine_1200`` and ``castres_rte_1200`` keep
+the modules ``castres_engine`` and ``castres_rte``, their ports, the
+outline of 310 um by 198 um, the engine's outline of 84.24 um square, every
+pin's layer and place, the macro placement and the channels. A chip that
+integrated the 1.0 GHz block takes the grade by changing its views, and
+times ``clk`` at 0.833 ns with the same uncertainties and port budgets in
+picoseconds (section 2). ``make handoff-1200`` writes the grade's views
+into ``build/handoff_1200/`` under the modules' names, with a manifest
+that names the grade.
+
+The grade needs no RTL of its own. The engine is built from ``rtl/`` and
+the top from ``rtl/`` with the functional change of release 1.4 applied,
+in the copy that the ECO stage makes (section 10), so both grades have one
+function. The grade differs from the 1.0 GHz block in its layout only:
+its own synthesis, placement, clock trees and routing, with SLVT cells
+where the repairs needed them. ``make GRADE=1200`` (or ``make
+TARGET-1200``) builds it in ``build/castres_engine_1200/`` and
+``build/castres_rte_1200/``, while ``make`` builds release 1.4 as
+released. The grade's flow keeps the engine's core at 82.08 um and places
+every pin of both levels where the released layouts have them, so that
+the pins do not follow the grade's own netlists. The project's own
+drop-in check compares each level's abstract
+of the grade with the released one and fails on any difference in size,
+pin names, layers or places.
+
+The grade is not signed off yet. Its engine passed whole sign-off runs in
+both workloads and its top every check of the sign-off command, its
+mutant check in a run of its own, and the project's own checks passed on
+its layouts, but the
+one ``make signoff-1200`` from a clean checkout under the release bars has
+not been run (record release 1.5, section 6). Its views are for trial
+integration until then.
+
+12 Open items
 =============
 
 Release 1.4 is signed off: the engine and the patched top gave SIGNOFF

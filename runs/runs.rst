@@ -297,6 +297,61 @@ the stage does not give.
      - 0
      - 61,380 um² die, 74.0%
 
+   * - release_1_5 grade build 1
+     - both
+     - routed to GDS, first grade build (pins and engine outline from the grade's own netlists)
+     - +52.2 engine, +30.2 top
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - engine 85.32 um square; drop-in failed
+   * - release_1_5 grade build 2
+     - both
+     - routed to GDS, released engine outline, SLVT clock stages, grade correlation
+     - +46.8 engine, +77.4 top
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - pins still moved; shift gaps 0.9998 ns, flat +46.8 ps
+   * - release_1_5 grade build 3
+     - both
+     - routed to GDS, pins as released, trim over every flavour
+     - +39.0 engine, +51.3 top
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - drop-in passes; flat -19.7 ps at the east outputs
+   * - release_1_5 (engine runs)
+     - engine
+     - whole runs with ``--record``, func and shift, on build 3's engine
+     - +44.5
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 54.8% (own check)
+   * - release_1_5 grade build 4
+     - top
+     - routed to GDS, setup margin 75 ps
+     - +76.2
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 44,632 um², 74%; flat +39.0 ps, drop-in passes
+   * - release_1_5 (top runs)
+     - top
+     - every check but mutants, func and shift, on build 4; mutants in a run of their own (26 of 30, 19 of 20)
+     - +73.6
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 61,380 um² die
+
 2 Records
 =========
 
@@ -310,8 +365,10 @@ function check at one core, the engine's run under the release bars on
 release 1.1's layout, and the run of release 1.2, with the port hold
 tables port_hold_1_1.txt and port_hold.txt) and release_1_3.rst (the
 surviving mutants, the mutant checks' proofs and memory, and the run of
-release 1.3) and release_1_4.rst (the functional ECO of the top and the
-run of release 1.4). The sign-off runs' console
+release 1.3), release_1_4.rst (the functional ECO of the top and the
+run of release 1.4) and release_1_5.rst (the 1.2 GHz grade's builds and
+runs, whose consoles and own checks are in the files named with
+``_1200``). The sign-off runs' console
 lines of the latest release are in
 signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their

@@ -13,6 +13,23 @@ hardened segment engines (`castres_engine`, placed as `u_engine0` to
 
 ![Release 1.4's ECO: the three new cells (green) and the nets they drive (yellow), in the channel between the eastern engines, 24 um square](runs/castres_rte_eco_cone.png)
 
+**Release 1.5, the 1.2 GHz grade: in progress on the layouts of commit
+`c30453b`, not signed off.** The grade (`castres_engine_1200`,
+`castres_rte_1200`, `clk` at 0.833 ns) is a drop-in for the 1.0 GHz
+block: the same function, modules, ports, outlines, pin places and macro
+places, built afresh with its own synthesis, placement, clock trees and
+routing, and SLVT cells where the repairs needed them (specification,
+section 14; integration notes, section 11; record `runs/release_1_5.rst`;
+picture `runs/castres_rte_1200_final.png`). In the working tree the
+grade's engine gave SIGNOFF PASS in both workloads from whole runs, the
+grade's top passed every other check of the sign-off command in both
+workloads and its mutant check alone (26 of 30 and 19 of 20, the survivors of release 1.4), and the project's own checks passed 8 of 8
+with their 8 negative tests, flat timing across the hierarchy at 0.833 ns
+and the new drop-in check among them. Not yet done: the one `make
+signoff-1200` from a clean checkout under the release bars, which signs
+the grade off. Release 1.4 below stays the signed-off block, and `make`
+still builds it byte for byte (record release 1.5).
+
 **Release 1.4: commit `eaa6f5e`, signed off: every sign-off run gave SIGNOFF PASS.** Release 1.4 changes the
 merge as a functional ECO on the routed top of release 1.3: a pattern whose
 merged count is below 4 keeps its target, where release 1.3 kept only a
@@ -63,29 +80,34 @@ commit `eaa6f5e` (consoles in `runs/signoff_*.txt`, own checks in
 `runs/own_checks.txt`) or from the deliverables made on the same layouts
 (`make sizes`, `make ir-maps`, `make shift-hold`, `make port-hold`, `make
 handoff`), unless its row names another run. The top's timing, IR drop and
-power equal release 1.3's to the figures' last digit.
+power equal release 1.3's to the figures' last digit. The column of the
+1.2 GHz grade comes from its runs on the layouts of commit `c30453b` in
+the working tree, not from a `make signoff-1200`: the engine's whole runs
+in both workloads, the top's runs of every check but its mutants in both
+workloads, and the project's own checks (record release 1.5, section 4).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +50.1 ps, hold +10.2 ps; top (engines by their views): setup +94.6 ps, hold +11.3 ps; flat across the hierarchy: setup +44.4 ps, hold +10.7 ps, all four modes; every data port of the top +19.3 ps or more at FF (`make port-hold`, `runs/port_hold.txt`) | sign-off runs, own checks |
-| Pass, first west word to the pass-end mark | at most 9,400 cycles | 9,373 | testbench `workload` |
-| Latency, sample in to LLR out | at most `WINDOW` + 12 (44) | 41 | testbench `workload` |
-| Size | about 109,000 instances (23,500 an engine, 15,000 the top's own) | 102,566 placed without taps, ties and fill (94.1%): 21,123 an engine, 18,062 the top's own (the ECO added 3 and removed 4), 12 SRAMs; 89,020 synthesized, the top's from the changed RTL | `make sizes` (`runs/sizes.txt`) |
-| Static IR per rail at 1.25x | 3% (2.0% top, 0.4% engine at simulated power) | functional workload: engine 0.35%, top 1.26% from the bump pads; shift workload: engine 0.07%, top 0.39% (estimates: SRAM power) | sign-off runs, `runs/ir_maps/` |
-| Vt mix | SLVT at most 32% | 0% at both levels | own checks |
-| Hold buffers | under 8% of cell area | engine 1.10%, top 5.02% (1,408 buffers), whole block 1.73% | own checks |
-| Skew per domain | 100 ps | flat `clk` 37.1 ps, scan clocks 32.8 to 36.8 ps, `tck` 2.0 ps | own checks |
-| Shift gaps | at least 1 ns mean to mean at SS and FF | narrowest 0.9995 ns at SS, 0.9999 ns at FF: every gap 1.000 ns at the reports' 1 ps, the resolution the check judges at and prints (the five sum to 5 ns, so no gap can exceed 1 ns by more than the others fall short) | own checks |
-| Shift group size | at most a quarter of the flops | 21.2% (each engine), top 14.7% | own checks |
-| Scan chains | at most 1,000 flops, none crossing a partition | 28 chains of 685 to 713 flops, none crossing; every chain shifts alternating and random data on the final netlist | own checks |
-| MBIST through IEEE 1149.1 | all twelve macros | march passes on the final netlists; a stuck bit in a sample buffer and in an engine table each reported at the TAP with the macro named | own checks (`runs/mbist.txt`) |
-| Utilization of the engine | 54% | 54.4% (sign-off), 53.8% (own check, cells and tables) | sign-off runs, own checks |
-| Channels | at most 12 um | 11.92 um at most | own checks |
-| Outline | about 1.6:1, die at most 61,380 um2 | 310 x 198 um, 61,380 um2 (1.57:1) | sign-off runs |
-| Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | sign-off runs |
-| Coverage | 90% of lines and branches | engine RTL 100% of lines and branches; whole RTL 100% and 100% | sign-off runs |
-| Functional ECO (own targets) | no start cell moved, cells added and removed as the cone needs, setup and hold in every mode at SS and FF at most 5 ps worse than release 1.3, hold buffers under 8% | `[frozen]`: 0 moved or resized, 3 added, 4 removed, 22 nets rerouted; every scene's setup and hold unchanged (`eco_timing`); hold buffers 5.02% of the top's area | sign-off runs, own checks |
-| Mutants | 26 of 30, 14 of 20 in control (release bars 85% and 70%) | engine 29 of 30 and 20 of 20; top 26 of 30 and 19 of 20; six survivors that no legal use sees (design review, section 2) | sign-off runs |
+| Target | Specification | Measured | 1.2 GHz grade (release 1.5, in progress) | Run |
+|---|---|---|---|---|
+| Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +50.1 ps, hold +10.2 ps; top (engines by their views): setup +94.6 ps, hold +11.3 ps; flat across the hierarchy: setup +44.4 ps, hold +10.7 ps, all four modes; every data port of the top +19.3 ps or more at FF (`make port-hold`, `runs/port_hold.txt`) | 0.833 ns: engine setup +44.5 ps, hold +12.1 ps (whole runs); top setup +73.6 ps, hold +13.5 ps (runs without mutants); flat setup +39.0 ps, hold +12.4 ps, all four modes; every data port of the top +13.9 ps or more at FF (`make port-hold-1200`) | sign-off runs, own checks |
+| Pass, first west word to the pass-end mark | at most 9,400 cycles | 9,373 | 9,373 (7,807.7 ns, goal at most 7,831 ns) | testbench `workload` |
+| Latency, sample in to LLR out | at most `WINDOW` + 12 (44) | 41 | 41 | testbench `workload` |
+| Size | about 109,000 instances (23,500 an engine, 15,000 the top's own) | 102,566 placed without taps, ties and fill (94.1%): 21,123 an engine, 18,062 the top's own (the ECO added 3 and removed 4), 12 SRAMs; 89,020 synthesized, the top's from the changed RTL | 107,497 placed without taps, ties and fill (98.6%): 22,210 an engine, 18,645 the top's own, 12 SRAMs; 91,798 synthesized (`make sizes-1200`) | `make sizes` (`runs/sizes.txt`) |
+| Static IR per rail at 1.25x | 3% (2.0% top, 0.4% engine at simulated power) | functional workload: engine 0.35%, top 1.26% from the bump pads; shift workload: engine 0.07%, top 0.39% (estimates: SRAM power) | (1.8% top, 0.6% engine) functional: engine 0.45%, top 1.52%; shift: engine 0.08%, top 0.41% (estimates: SRAM power 2.4/1.2 mW, shift 0.24/0.12 mW) | sign-off runs, `runs/ir_maps/` |
+| Vt mix | SLVT at most 32% | 0% at both levels | SLVT 6.9% (engine), 8.2% (top), 7.1% (block) | own checks |
+| Hold buffers | under 8% of cell area | engine 1.10%, top 5.02% (1,408 buffers), whole block 1.73% | engine 1.50%, top 6.69% (1,960 buffers), whole block 2.34% | own checks |
+| Skew per domain | 100 ps | flat `clk` 37.1 ps, scan clocks 32.8 to 36.8 ps, `tck` 2.0 ps | flat `clk` 38.7 ps, scan clocks 25.6 to 38.7 ps, `tck` 2.6 ps | own checks |
+| Shift gaps | at least 1 ns mean to mean at SS and FF | narrowest 0.9995 ns at SS, 0.9999 ns at FF: every gap 1.000 ns at the reports' 1 ps, the resolution the check judges at and prints (the five sum to 5 ns, so no gap can exceed 1 ns by more than the others fall short) | narrowest 0.9996 ns at SS, 0.9997 ns at FF (1.000 ns at the check's 1 ps) | own checks |
+| Shift group size | at most a quarter of the flops | 21.2% (each engine), top 14.7% | 21.2% (each engine), top 14.7% | own checks |
+| Scan chains | at most 1,000 flops, none crossing a partition | 28 chains of 685 to 713 flops, none crossing; every chain shifts alternating and random data on the final netlist | 28 chains of 685 to 713 flops, none crossing; every chain shifts on the final netlist | own checks |
+| MBIST through IEEE 1149.1 | all twelve macros | march passes on the final netlists; a stuck bit in a sample buffer and in an engine table each reported at the TAP with the macro named | march passes on the final netlists, both stuck bits found | own checks (`runs/mbist.txt`) |
+| Utilization of the engine | 54% | 54.4% (sign-off), 53.8% (own check, cells and tables) | 54.8% (own check, in the released outline) | sign-off runs, own checks |
+| Channels | at most 12 um | 11.92 um at most | 11.92 um at most | own checks |
+| Outline | about 1.6:1, die at most 61,380 um2 | 310 x 198 um, 61,380 um2 (1.57:1) | 310 x 198 um, as released; engine 84.24 um square; pins as released (drop-in check) | sign-off runs |
+| Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | as at 1.0 GHz | sign-off runs |
+| Coverage | 90% of lines and branches | engine RTL 100% of lines and branches; whole RTL 100% and 100% | engine RTL 100% of lines and branches; whole RTL 100% and 100% | sign-off runs |
+| Functional ECO (own targets) | no start cell moved, cells added and removed as the cone needs, setup and hold in every mode at SS and FF at most 5 ps worse than release 1.3, hold buffers under 8% | `[frozen]`: 0 moved or resized, 3 added, 4 removed, 22 nets rerouted; every scene's setup and hold unchanged (`eco_timing`); hold buffers 5.02% of the top's area | none: the grade holds release 1.4's function, built afresh | sign-off runs, own checks |
+| Mutants | 26 of 30, 14 of 20 in control (release bars 85% and 70%) | engine 29 of 30 and 20 of 20; top 26 of 30 and 19 of 20; six survivors that no legal use sees (design review, section 2) | engine 29 of 30 and 20 of 20; top 26 of 30 and 19 of 20 (its mutant check alone) | sign-off runs |
+| Drop-in (own target of the grade) | size, pin names, layers and places of both levels as released | — | both abstracts equal to release 1.4's | own check `drop_in` |
 
 The shift hold reports of both levels and of flat timing at SS and FF are
 excerpted in `runs/shift_hold/`, the IR maps of both rails in both
@@ -114,7 +136,19 @@ hand-off views (`make handoff`, whose manifest states the functional
 change), IR maps, shift hold and port hold reports and instance counts;
 the integration notes (`doc/integration.rst`).
 
-Open: nothing is in `signoff/pending` or `tb/pending`. Not closed and
+Open for release 1.5, the 1.2 GHz grade (record release 1.5, section 6):
+the one `make signoff-1200` from a clean checkout under the release bars
+has not been run, so the grade is not signed off; the top's mutant check
+ran apart from its other checks, not in one whole run. Closed for the grade, in the
+working tree: its constraints (one set with the 1.0 GHz block, the period
+the one value that differs), both levels routed to GDS at 0.833 ns as a
+drop-in, the engine's whole runs in both workloads, every check of the top
+(its mutants in a run of their own), the project's own checks with the drop-in
+check, the IR maps (`runs/ir_maps_1200/`), shift hold and port hold
+reports (`runs/shift_hold_1200/`, `runs/port_hold_1200.txt`) and the
+record figures in `runs/signoff.csv`.
+
+Open for release 1.4: nothing is in `signoff/pending` or `tb/pending`. Not closed and
 written down: `make signoff` took 204 minutes against an aim of three
 hours, because the top's whole runs keep one core and the top's shift run
 waited 48 minutes for the func run's mutant models (21 in release 1.3);
@@ -181,6 +215,17 @@ TT and FF, netlist, SPEF a corner and SDC a mode, with a manifest) into
 hold path at each of the top's data ports, and `make sizes` counts the
 instances against the plan.
 
+`make GRADE=1200 TARGET`, or `make TARGET-1200`, runs any of these
+targets on the 1.2 GHz grade, in folders and sign-off runs named with
+`_1200`: `make signoff-1200` builds the grade's layouts, and release
+1.4's, whose pins the grade copies, and signs off
+`castres_engine_1200` and `castres_rte_1200` as `make signoff` does
+release 1.4, with the drop-in check among the own checks, and `make
+handoff-1200` writes the grade's views with a manifest that names the
+grade. CI also runs the grade's engine through global placement with its
+checks, early run and equivalence proof; `.ci/run` took 8.4 minutes from a
+clean clone of `c30453b` with an empty HOME.
+
 The sign-off command `signoff` is installed on the machine and is the
 project's sign-off; only SIGNOFF PASS is signed off. The synthesis, layout,
 simulation and equivalence tools, their versions and the step each one runs
@@ -195,8 +240,8 @@ are listed in `tools/README.rst`. The testbench also runs in Verilator with
 | `rtl/` | package and wrappers (`common/`), engine, top, macro models, as in release 1.3 |
 | `eco/` | the functional change of release 1.4, a patch on `rtl/`, `model/` and `tb/` |
 | `model/`, `tb/` | reference model and testbench |
-| `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power, placement and clock scripts for each level |
+| `constraints/` | SDC for each level and mode, and the clock period of each grade |
+| `flow/` | floorplan, power, placement and clock scripts for each level, with the 1.2 GHz grade's settings (`grade_1200.mk`, each level's `grade_1200.tcl`) |
 | `scripts/` | checks of the flow and of the targets that sign-off doesn't measure |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
