@@ -39,7 +39,6 @@ TOP_BUILD    := build/$(TOP_LEVEL)
 TOP_SDC_DIR  := constraints/$(TOP)
 TOP_MODES    := func shift capture mbist
 TOP_MACROS   := fakeram7_2048x39
-TOP_ECO_BUILD := build/$(TOP)_eco
 
 # The engine is a hardened block at the top: its RTL stays out, and its
 # timing view at SS stands in for it.
@@ -53,11 +52,10 @@ ENGINE_VIEW := $(ENGINE_BUILD)/views/$(ENGINE)_SS.lib
 TOP_SYNTH_RTL   := $(TOP_RTL)
 LAYOUT_FLAVOURS := $(FLAVOURS)
 
-# Design descriptions and the top's netlist for the early check. The
-# released top's come from its functional ECO (flow/castres_rte/function_eco.mk).
+# Design descriptions and the top's netlist for the early check
 ENGINE_DESIGN     := designs/$(ENGINE).json
-TOP_DESIGN        := $(TOP_ECO_BUILD)/design.json
-TOP_EARLY_NETLIST := $(TOP_ECO_BUILD)/synth/synth.v
+TOP_DESIGN        := design.json
+TOP_EARLY_NETLIST := $(TOP_BUILD)/synth/synth.v
 SIGNOFF_CONFIG_$(ENGINE_LEVEL) := signoff/$(ENGINE_LEVEL).toml
 
 ifneq ($(GRADE),)
@@ -314,8 +312,6 @@ $(TOP_BUILD)/checks/constraints_%.rpt: $(TOP_BUILD)/synth/synth.v $(TOP_SDC_DIR)
 engine-early: $(ENGINE_BUILD)/3_place.def $(ENGINE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG_$(ENGINE_LEVEL)) --early $(ENGINE_BUILD)/3_place.def
 
-# The released top's early run takes its ECO's synthesized netlist, the
-# grade's its own.
 top-early: engine-views $(TOP_EARLY_NETLIST) $(TOP_DESIGN)
 	signoff run $(SIGNOFF_CONFIG_$(TOP_LEVEL)) --early $(TOP_EARLY_NETLIST)
 
@@ -337,9 +333,6 @@ FUNCTION_CHECKS_$(TOP)    := lock,design,bench,coverage
 function-%:
 	signoff run $(or $(SIGNOFF_CONFIG_$*),signoff/$*.toml) --only $(FUNCTION_CHECKS_$*) --out build/signoff/$*.function
 
-# The top's bench runs on the patched sources of its ECO.
-function-$(TOP): top-eco-src
-
 ci: engine-ci engine-views engine-early top-early function-$(ENGINE) function-$(TOP) ci-grade
 
 # The 1.2 GHz grade's targets: make TARGET-1200 is make GRADE=1200 TARGET
@@ -359,7 +352,6 @@ clean-engine:
 	rm -rf $(ENGINE_BUILD)
 
 -include flow/castres_rte/rules.mk
--include flow/castres_rte/function_eco.mk
 -include scripts/signoff.mk
 
 # Picture of the routed engine, drawn by the open viewer

@@ -37,10 +37,6 @@ GRADE_TOP_SETTINGS    := flow/castres_rte/grade_$(GRADE).tcl $(RELEASED_TOP_DEF)
 # footprint, so the GDS merges and the checks read all three flavours.
 LAYOUT_FLAVOURS := RVT LVT SLVT
 
-# The top is synthesized afresh from release 1.4's function: rtl/ with the
-# functional change applied, in the copy that the ECO stage makes.
-TOP_SYNTH_RTL := $(TOP_RTL:%=$(TOP_ECO_BUILD)/src/%)
-
 # Design descriptions with clk at the grade's period, and the grade's
 # sign-off configurations
 ENGINE_DESIGN     := $(ENGINE_BUILD)/design.json
@@ -52,13 +48,12 @@ $(ENGINE_DESIGN): designs/$(ENGINE).json scripts/grade/design_period.py
 	mkdir -p $(@D)
 	python3 -B scripts/grade/design_period.py --design $< --clock clk --period-ps $(CLK_PERIOD_PS) --output $@
 
-$(TOP_DESIGN): $(TOP_ECO_BUILD)/design.json scripts/grade/design_period.py
+$(TOP_DESIGN): design.json scripts/grade/design_period.py
 	mkdir -p $(@D)
 	python3 -B scripts/grade/design_period.py --design $< --clock clk --period-ps $(CLK_PERIOD_PS) --output $@
 
 # Reports and hand-off of the grade: its IR shares and its name in the
-# hand-off manifest, with release 1.4's functional change that its top holds
+# hand-off manifest
 IR_LIMIT_$(ENGINE_LEVEL) := 0.6
 IR_LIMIT_$(TOP_LEVEL)    := 1.8
 HANDOFF_GRADE            := 1.2 GHz grade (castres_engine_1200, castres_rte_1200), clk 0.833 ns
-HANDOFF_CHANGE           := eco/min_count.patch

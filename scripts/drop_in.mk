@@ -18,7 +18,7 @@ GRADE_TOP_LEF       := $(HANDOFF)/$(TOP).lef
 SIGNOFF_BESIDE += released-abstracts
 
 released-abstracts: $(RELEASED_TOP_DEF)
-	$(released_make) engine-views top-eco-gds
+	$(released_make) engine-views top-gds
 	$(released_make) $(RELEASED_TOP_LEF)
 
 # $(call drop_in,engine LEF,top LEF)

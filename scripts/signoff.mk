@@ -49,10 +49,9 @@ SIGNOFF_PYTHON  := python3 -B
 # $(call stamp,stamp,inputs,checks that rest on them)
 stamp = bash $(SIGNOFF_SCRIPTS)/stamp.sh $(1) $(2) || { $(call void,$(3)); exit 1; }
 
-# The released top is judged against its ECO start, the grade by its views
-# against the released ones.
+# A speed grade is judged by its views against the released ones too.
 SIGNOFF_CHECKS := flat_timing clock_targets scan_chains scan_shift reset_state layout_targets \
-                  $(if $(GRADE),drop_in,eco_timing)
+                  $(if $(GRADE),drop_in)
 TIMING_RUNS    := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(mode)_$(corner)))
 
 .PHONY: signoff signoff-own signoff-negative signoff-summary signoff-export signoff-force \
@@ -325,36 +324,6 @@ signoff-layout-targets-negative: | $(OWN)/negative
 	@echo "PASS the layout targets fail on a wide channel: $$(grep '^channel widths' $(OWN)/negative/layout_targets.log | cut -c1-120)"
 
 # ---------------------------------------------------------------------------
-# Slack of the patched top against its start
-# ---------------------------------------------------------------------------
-
-# The ECO stage times every scene on the start's extracted wires before its
-# edits and on its own extraction after them. No scene may lose more than
-# 5 ps of setup or hold.
-ECO_SCENES      := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(mode)_$(corner)))
-ECO_TIMING_FROM := $(TOP_ECO_BUILD)/7_function.before.timing.rpt
-ECO_TIMING_TO   := $(TOP_ECO_BUILD)/7_function.after.timing.rpt
-
-# $(call eco_timing,after)
-eco_timing = $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/judge_eco_timing.py --before $(ECO_TIMING_FROM) --after $(1) \
-	--margin 5 --scenes $(ECO_SCENES)
-
-signoff-eco-timing: $(OWN)/eco_timing.rpt
-
-$(OWN)/eco_timing.rpt: $(ECO_TIMING_FROM) $(ECO_TIMING_TO) $(SIGNOFF_SCRIPTS)/judge_eco_timing.py
-	@mkdir -p $(@D)
-	@$(call judged,$(call eco_timing,$(ECO_TIMING_TO)))
-
-# A patched top whose func_FF hold is 6 ps worse than its start's must fail.
-signoff-eco-timing-negative: $(ECO_TIMING_FROM) | $(OWN)/negative
-	awk '$$1 == "func_FF" { $$4 = sprintf("%.1f", $$4 - 6) } { print }' $(ECO_TIMING_FROM) > $(OWN)/negative/eco_timing.rpt
-	if $(call eco_timing,$(OWN)/negative/eco_timing.rpt) > $(OWN)/negative/eco_timing.log; then \
-	  echo "FAIL the ECO timing check passed a 6 ps loss of hold"; exit 1; \
-	fi
-	grep -q 'func_FF hold 6.0 ps worse' $(OWN)/negative/eco_timing.log
-	@echo "PASS the ECO timing check fails on a 6 ps loss of hold: $$(tail -1 $(OWN)/negative/eco_timing.log | cut -c1-100)"
-
-# ---------------------------------------------------------------------------
 # Groups
 # ---------------------------------------------------------------------------
 
@@ -417,7 +386,7 @@ SIGNOFF_JOBS_$(TOP_LEVEL)    ?= 1
 signoff_jobs = $(if $(SIGNOFF_JOBS_$(1)),-j $(SIGNOFF_JOBS_$(1)))
 
 # A level's configuration is signoff/LEVEL.toml unless SIGNOFF_CONFIG_LEVEL
-# names another; the top's is its ECO's (flow/castres_rte/function_eco.mk).
+# names another.
 # Each run applies the release bars (--release): a whole run under them
 # makes every check of a plain run, and fails as well on anything open in
 # the pending lists, so one run a level and workload serves both.

@@ -2,6 +2,10 @@
 # function_eco.mk : functional ECO of the routed top
 # ---------------------------------------------------------------------------
 
+# Release 1.4's functional ECO on the routed top of release 1.3, kept as it
+# ran at commit eaa6f5e. The Makefile no longer includes it, because rtl/,
+# model/ and tb/ hold the change and both levels are laid out from them.
+#
 # The base top (build/castres_rte) is built from rtl/ as released in 1.3 and
 # stays untouched. The change, RTL and testbench alike, is a patch under
 # eco/ that is applied to a copy of rtl/, model/ and tb/; the copy is
@@ -168,3 +172,33 @@ top-eco-bench-negative: $(TOP_ECO_SRC)/applied
 	for run in $(ECO_CHANGED_RUNS); do grep -q "^$$run .*FAIL" $(TOP_ECO_NEGATIVE)/runs.log || { cat $(TOP_ECO_NEGATIVE)/runs.log; exit 1; }; done
 	grep -h FAILED $(TOP_ECO_NEGATIVE)/build/bench/verilator/*.log
 	@echo "PASS the patched testbench fails on release 1.3's merge hub in $(ECO_CHANGED_RUNS)"
+
+# ---------------------------------------------------------------------------
+# Slack of the patched top against its start
+# ---------------------------------------------------------------------------
+
+# The ECO stage times every scene on the start's extracted wires before its
+# edits and on its own extraction after them. No scene may lose more than
+# 5 ps of setup or hold.
+ECO_SCENES      := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(mode)_$(corner)))
+ECO_TIMING_FROM := $(TOP_ECO_BUILD)/7_function.before.timing.rpt
+ECO_TIMING_TO   := $(TOP_ECO_BUILD)/7_function.after.timing.rpt
+
+# $(call eco_timing,after)
+eco_timing = $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/judge_eco_timing.py --before $(ECO_TIMING_FROM) --after $(1) \
+	--margin 5 --scenes $(ECO_SCENES)
+
+signoff-eco-timing: $(OWN)/eco_timing.rpt
+
+$(OWN)/eco_timing.rpt: $(ECO_TIMING_FROM) $(ECO_TIMING_TO) $(SIGNOFF_SCRIPTS)/judge_eco_timing.py
+	@mkdir -p $(@D)
+	@$(call judged,$(call eco_timing,$(ECO_TIMING_TO)))
+
+# A patched top whose func_FF hold is 6 ps worse than its start's must fail.
+signoff-eco-timing-negative: $(ECO_TIMING_FROM) | $(OWN)/negative
+	awk '$$1 == "func_FF" { $$4 = sprintf("%.1f", $$4 - 6) } { print }' $(ECO_TIMING_FROM) > $(OWN)/negative/eco_timing.rpt
+	if $(call eco_timing,$(OWN)/negative/eco_timing.rpt) > $(OWN)/negative/eco_timing.log; then \
+	  echo "FAIL the ECO timing check passed a 6 ps loss of hold"; exit 1; \
+	fi
+	grep -q 'func_FF hold 6.0 ps worse' $(OWN)/negative/eco_timing.log
+	@echo "PASS the ECO timing check fails on a 6 ps loss of hold: $$(tail -1 $(OWN)/negative/eco_timing.log | cut -c1-100)"

@@ -191,18 +191,24 @@ module castres_merge_hub
   // |s| and 4q.
   localparam int TAG_WIDTH = 8;
 
+  // A pattern merged from fewer than MIN_COUNT samples keeps its target
+  // (specification 2.2): with one to three samples the mean's error is of
+  // the order of the blend's correction. The flag travels down the divider
+  // in the tag bit read as quotient_zero and post_zero_q.
+  localparam int MIN_COUNT = 4;
+
   logic                 square_next_q;
   logic                 feed_valid;
   logic [22:0]          sum_magnitude;
   logic [28:0]          feed_dividend;
   logic [TAG_WIDTH-1:0] feed_tag;
-  logic                 zero_count;
+  logic                 few_count;
 
   assign sum_magnitude = total_sum_q[22] ? 23'(-total_sum_q) : 23'(total_sum_q);
-  assign zero_count    = (total_count_q == 17'd0);
+  assign few_count     = (total_count_q < 17'(MIN_COUNT));
   assign feed_valid    = total_valid_q | square_next_q;
   assign feed_dividend = square_next_q ? {total_squares_q, 2'd0} : {6'd0, sum_magnitude};
-  assign feed_tag      = {square_next_q, total_sum_q[22], zero_count, total_pattern_q};
+  assign feed_tag      = {square_next_q, total_sum_q[22], few_count, total_pattern_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
