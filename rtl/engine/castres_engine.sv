@@ -111,6 +111,11 @@ module castres_engine
     .rst_n_out (engine_rst_n)
   );
 
+  // The tables are held idle while the chains shift.
+  logic memory_inhibit;
+
+  assign memory_inhibit = test_mode & scan_enable;
+
   always_ff @(posedge engine_clk) begin
     if (!engine_rst_n) begin
       lane_ready_q <= 1'b0;
@@ -191,6 +196,7 @@ module castres_engine
     .clk               (engine_clk),
     .rst_n             (engine_rst_n),
     .pass_start        (word_first),
+    .memory_inhibit    (memory_inhibit),
     .read_enable       (request_valid),
     .read_address      (request_address),
     .entry_data        (entry_data),

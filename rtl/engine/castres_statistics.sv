@@ -9,6 +9,7 @@ module castres_statistics
   input  logic                   rst_n,
 
   input  logic                   pass_start,
+  input  logic                   memory_inhibit,
 
   input  logic                   read_enable,
   input  logic [5:0]             read_address,
@@ -130,6 +131,12 @@ module castres_statistics
       ram_read_address    = port_read_address;
       ram_write_address   = write_address;
       ram_write_data      = write_data;
+    end
+
+    // No table access while the chains shift
+    for (int t = 0; t < 2; t++) begin
+      ram_read_enable[t]  = ram_read_enable[t] & ~memory_inhibit;
+      ram_write_enable[t] = ram_write_enable[t] & ~memory_inhibit;
     end
   end
 

@@ -9,9 +9,9 @@ module castres_config
   input  logic        rst_n,
 
   input  logic        write_valid,
+  input  logic        write_in_pass,
   input  logic [3:0]  write_address,
   input  logic [15:0] write_data,
-  input  logic        pass_active,
 
   output logic [3:0]  weak_threshold,
   output logic [1:0]  blend_shift,
@@ -28,8 +28,8 @@ module castres_config
 
   logic accepted;
 
-  assign accepted      = write_valid & ~pass_active;
-  assign write_dropped = write_valid & pass_active;
+  assign accepted      = write_valid & ~write_in_pass;
+  assign write_dropped = write_valid & write_in_pass;
 
   // ---------------------------------------------------------------------
   // Commands

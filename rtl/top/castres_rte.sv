@@ -68,6 +68,8 @@ module castres_rte
   logic [19:0] lane_llr;
   logic        packet_word;
   logic        write_valid;
+  logic        write_in_pass;
+  logic        pass_window;
   logic [3:0]  write_address;
   logic [15:0] write_data;
   logic        packet_error;
@@ -79,11 +81,13 @@ module castres_rte
     .west_sample   (west_sample),
     .west_llr      (west_llr),
     .engines_ready (&engine_ready),
+    .pass_window   (pass_window),
     .lane_valid    (lane_valid),
     .lane_sample   (lane_sample),
     .lane_llr      (lane_llr),
     .packet_word   (packet_word),
     .write_valid   (write_valid),
+    .write_in_pass (write_in_pass),
     .write_address (write_address),
     .write_data    (write_data),
     .packet_error  (packet_error)
@@ -105,9 +109,9 @@ module castres_rte
     .clk            (clk_root),
     .rst_n          (rst_n_sync),
     .write_valid    (write_valid),
+    .write_in_pass  (write_in_pass),
     .write_address  (write_address),
     .write_data     (write_data),
-    .pass_active    (pass_active),
     .weak_threshold (weak_threshold),
     .blend_shift    (blend_shift),
     .variance_limit (variance_limit),
@@ -162,6 +166,7 @@ module castres_rte
     .lanes_done        (lanes_done),
     .pass_start        (pass_start),
     .pass_active       (pass_active),
+    .pass_window       (pass_window),
     .pass_kind         (pass_kind),
     .lanes_busy        (lanes_busy),
     .lane_accept       (lane_accept),

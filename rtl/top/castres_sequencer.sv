@@ -25,6 +25,7 @@ module castres_sequencer
 
   output logic              pass_start,
   output logic              pass_active,
+  output logic              pass_window,
   output logic [1:0]        pass_kind,
   output logic              lanes_busy,
 
@@ -74,6 +75,7 @@ module castres_sequencer
   } phase_t;
 
   phase_t     phase_q;
+  logic [1:0] active_q;
   logic [1:0] start_delay_q;
   logic       open_q;
   logic [3:0] done_q;
@@ -84,6 +86,13 @@ module castres_sequencer
 
   assign pass_start  = pass_request & ~grant & (phase_q == PHASE_IDLE);
   assign pass_active = (phase_q != PHASE_IDLE);
+
+  // The status word reaches the east port a cycle after PHASE_STATUS, and a
+  // west word is decoded a cycle after the port, so a packet whose escape
+  // word comes up to the status word's cycle is decoded while the window
+  // holds pass_active two cycles on. It opens with pass_start, for a packet
+  // right behind the PASS packet.
+  assign pass_window = pass_start | pass_active | (|active_q);
   assign streaming   = (pass_kind == PASS_REESTIMATE);
 
   // A table_done left over from the previous pass stays high until the
@@ -109,9 +118,11 @@ module castres_sequencer
       open_q         <= 1'b0;
       done_q         <= '0;
       armed_q        <= '0;
+      active_q       <= '0;
       drop_q         <= 1'b0;
     end else begin
       done_q        <= table_done;
+      active_q      <= {active_q[0], pass_active};
       start_delay_q <= {start_delay_q[0], pass_start};
 
       if (pass_start) begin

@@ -80,15 +80,25 @@ module castres_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= '0;
-      ir_q       <= IR_IDCODE;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: ir_q       <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift_q <= 4'b0001;
-        SHIFT_IR:         ir_shift_q <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        ir_q       <= ir_shift_q;
-        default:          ;
+        CAPTURE_IR: ir_shift_q <= 4'b0001;
+        SHIFT_IR:   ir_shift_q <= {tdi, ir_shift_q[3:1]};
+        default:    ;
       endcase
+    end
+  end
+
+  // Update-IR and Test-Logic-Reset act on the falling edge of tck, as IEEE
+  // 1149.1 requires, so that a tck stopped low after that edge has applied
+  // them.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
     end
   end
 
@@ -109,13 +119,9 @@ module castres_tap
   // top bit of the selected length.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      dr_shift_q    <= '0;
-      mbist_control <= '0;
+      dr_shift_q <= '0;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: begin
-          mbist_control <= '0;
-        end
         CAPTURE_DR: begin
           if (select_idcode) begin
             dr_shift_q <= IDCODE_VALUE;
@@ -138,13 +144,19 @@ module castres_tap
             dr_shift_q[0] <= tdi;
           end
         end
-        UPDATE_DR: begin
-          if (select_control) begin
-            mbist_control <= dr_shift_q[2:0];
-          end
-        end
         default: ;
       endcase
+    end
+  end
+
+  // MBIST_CTRL's parallel register, on the falling edge as the instruction
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      mbist_control <= '0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      mbist_control <= '0;
+    end else if (state_q == UPDATE_DR && select_control) begin
+      mbist_control <= dr_shift_q[2:0];
     end
   end
 

@@ -12,6 +12,7 @@ module castres_west_input
   input  logic [23:0] west_sample,
   input  logic [19:0] west_llr,
   input  logic        engines_ready,
+  input  logic        pass_window,
 
   output logic [3:0]  lane_valid,
   output logic [23:0] lane_sample,
@@ -19,6 +20,7 @@ module castres_west_input
   output logic        packet_word,
 
   output logic        write_valid,
+  output logic        write_in_pass,
   output logic [3:0]  write_address,
   output logic [15:0] write_data,
   output logic        packet_error
@@ -67,7 +69,10 @@ module castres_west_input
   localparam logic [1:0] FRAME_LAST = 2'd3;
 
   logic [1:0]  frame_q;
+  logic [1:0]  rest_q;
+  logic        in_pass_q;
   logic [19:0] payload_q;
+  logic        in_packet;
   logic        word_valid;
   logic [9:0]  word_payload;
   logic        escape;
@@ -76,14 +81,23 @@ module castres_west_input
   assign word_valid   = lane_valid[0];
   assign word_payload = {lane_llr[3:0], lane_sample[5:0]};
   assign escape       = ready & word_valid & (lane_llr[4:0] == ESCAPE_CODE);
-  assign packet_word  = (frame_q != FRAME_IDLE) ? word_valid : escape;
+  assign in_packet    = (frame_q != FRAME_IDLE) | (rest_q != 2'd0);
+  assign packet_word  = in_packet ? word_valid : escape;
   assign checked      = {word_payload[0], payload_q};
 
+  // A packet is judged by the cycle of its escape word at the port: it
+  // belongs to the pass while pass_window is high at its decode. A cut
+  // packet keeps its remaining cycles as packet words in rest_q, so that
+  // none of them is taken as a sample, but an escape word among them starts
+  // a new packet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_q       <= FRAME_IDLE;
+      rest_q        <= '0;
+      in_pass_q     <= 1'b0;
       payload_q     <= '0;
       write_valid   <= 1'b0;
+      write_in_pass <= 1'b0;
       write_address <= '0;
       write_data    <= '0;
       packet_error  <= 1'b0;
@@ -93,10 +107,15 @@ module castres_west_input
 
       if (frame_q == FRAME_IDLE) begin
         if (escape) begin
-          frame_q <= frame_q + 2'd1;
+          frame_q   <= frame_q + 2'd1;
+          rest_q    <= '0;
+          in_pass_q <= pass_window;
+        end else if (rest_q != 2'd0) begin
+          rest_q <= rest_q - 2'd1;
         end
       end else if (!word_valid || lane_llr[4]) begin
         frame_q      <= FRAME_IDLE;
+        rest_q       <= FRAME_LAST - frame_q;
         packet_error <= 1'b1;
       end else if (frame_q == FRAME_LAST) begin
         frame_q <= FRAME_IDLE;
@@ -104,6 +123,7 @@ module castres_west_input
           packet_error <= 1'b1;
         end else begin
           write_valid   <= 1'b1;
+          write_in_pass <= in_pass_q;
           write_address <= payload_q[3:0];
           write_data    <= payload_q[19:4];
         end
