@@ -48,9 +48,10 @@ TOP_RTL := rtl/common/castres_pkg.sv \
 ENGINE_VIEW := $(ENGINE_BUILD)/views/$(ENGINE)_SS.lib
 
 # The top's synthesis reads TOP_SYNTH_RTL, and the GDS merges and the
-# sign-off configurations take the cells of LAYOUT_FLAVOURS.
+# checks take the cells of LAYOUT_FLAVOURS: synthesis maps to RVT and LVT,
+# and the top's hand-built clock stages may take SLVT twins.
 TOP_SYNTH_RTL   := $(TOP_RTL)
-LAYOUT_FLAVOURS := $(FLAVOURS)
+LAYOUT_FLAVOURS := $(FLAVOURS) SLVT
 
 # Design descriptions and the top's netlist for the early check
 ENGINE_DESIGN     := designs/$(ENGINE).json

@@ -316,6 +316,38 @@ proc narrowest_gap {points} {
   return $least
 }
 
+# Moves of two groups at once, where single moves stop because two of the
+# narrowest gaps hold each other (at SS and FF, or on both sides of a
+# group). Returns the picks, their points and the narrowest gap.
+proc widen_in_pairs {options order picks points} {
+  set gap [narrowest_gap $points]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set widened 0
+    for {set one 0} {$one < 5} {incr one} {
+      for {set two [expr {$one + 1}]} {$two < 5} {incr two} {
+        foreach first [dict get $options [lindex $order $one]] {
+          set partial [lreplace $points $one $one [lindex $first 1]]
+          foreach second [dict get $options [lindex $order $two]] {
+            set trial [lreplace $partial $two $two [lindex $second 1]]
+            set trial_gap [narrowest_gap $trial]
+            if {$trial_gap > $gap + 0.005} {
+              set gap $trial_gap
+              set points $trial
+              lset picks $one [lindex $first 0]
+              lset picks $two [lindex $second 0]
+              set widened 1
+            }
+          }
+        }
+      }
+    }
+    if {!$widened} {
+      break
+    }
+  }
+  return [list $picks $points $gap]
+}
+
 proc trim_gaps {goal {rounds 3} {same_footprint 1} {drift 5.0}} {
   global corners
   set target {}
@@ -395,8 +427,21 @@ proc trim_gaps {goal {rounds 3} {same_footprint 1} {drift 5.0}} {
         if {$gap > $chosen_gap + 0.02} {
           set chosen_gap $gap
           set chosen $picks
+          set chosen_points $points
         }
       }
+    }
+    # Then two groups at once, from the chosen set or from the present one
+    if {![llength $chosen]} {
+      set chosen_points [lmap group $order {lindex [dict get $options $group] 0 1}]
+      set start [lrepeat 5 {}]
+    } else {
+      set start $chosen
+    }
+    lassign [widen_in_pairs $options $order $start $chosen_points] picks points gap
+    if {$gap > $chosen_gap + 0.02} {
+      set chosen_gap $gap
+      set chosen $picks
     }
     if {![llength $chosen]} {
       break

@@ -10,6 +10,7 @@
 # grade's engine, whose cells the power estimate reads too.
 set flavours        {RVT LVT SLVT}
 set engine_flavours {RVT LVT SLVT}
+set repair_barred   {}
 
 # IR estimate: the top's share of the grade's budget, and the memory
 # figures scaled with the clock

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 set design          castres_rte
-set flavours        {RVT LVT}
+set flavours        {RVT LVT SLVT}
 set buffer_master   fakeram7_2048x39
 set engine_master   castres_engine
 
@@ -138,7 +138,13 @@ set tree_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # horizontal channel) and from each engine's scan clock port to its pin.
 # The mux sits in the vertical channel where both feeds are equally long.
 set path_master       BUFx4_ASAP7_75t_R
-set path_flavours     {R L}
+set path_flavours     {R L SL}
+
+# The hand-built paths take SLVT buffers too, so that the trim of the routed
+# top has a third step at SS against FF at each stage: with RVT and LVT
+# alone it found no flavour swap past a narrowest shift gap of 999.03 ps,
+# and flat timing read 0.9990 ns. Repair keeps to RVT and LVT.
+set repair_barred     {*_ASAP7_75t_SL}
 set feed_stages       4
 set trunk_stages      4
 set branch_stages     2
@@ -151,8 +157,10 @@ if {[info exists ::env(ENGINE_INSERTION)]} {
   set engine_insertion $::env(ENGINE_INSERTION)
 }
 
-# Fillers close every row, and the taps stay.
-set filler_masters  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers close every row, and the taps stay. A gap beside an SLVT cell
+# takes its implant, so the fill has SLVT cells too.
+set filler_masters  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Repair aims past zero at both corners, for what routing and the final
@@ -192,10 +200,10 @@ proc read_top_views {} {
 # The platform bars the thin and fractional drives to ease routing. Scan
 # flops and clock gates come from synthesis and the scan swap only.
 proc read_top_timing {} {
-  global flavours buffer_master engine_views engine_master
+  global flavours buffer_master engine_views engine_master repair_barred
   read_timing_views SS $flavours $buffer_master
   read_liberty $engine_views/${engine_master}_SS.lib
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} $repair_barred]
 }
 
 # The platform gives M8 and M9 no resistance, which the grid analysis needs.
@@ -234,7 +242,7 @@ set modes {func shift capture mbist}
 # first, as sign-off has them; the caller estimates them again for the
 # scenes afterwards.
 proc load_top_scenes {name corners {wires ""}} {
-  global flavours buffer_master engine_views engine_master build_dir modes
+  global flavours buffer_master engine_views engine_master build_dir modes repair_barred
   read_physical_views $flavours $buffer_master
   read_lef $engine_views/$engine_master.lef
   set libraries [dict create]
@@ -260,7 +268,7 @@ proc load_top_scenes {name corners {wires ""}} {
       define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
     }
   }
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} $repair_barred]
   set_top_wires
   set_top_layers
 }
