@@ -248,26 +248,94 @@ sim_verdict = status=$$?; grep -E '^($(2)|$(3))  ?' $(1); \
 # $(call file_list,engine netlist,top netlist,testbench)
 file_list = printf '%s\n' $(OWN)/cells.v $(MACRO_MODELS) $(1) $(2) $(3)
 
+# Every macro instance under the name the netlists give it, with the clock
+# and enable pins of its model (all active high) as references for the
+# shift run. Too few of a master fail the run, and a name that does not
+# resolve stops it without a verdict.
+# $(call macro_pins,top netlist,engine netlist,include file)
+macro_pins = awk -v engine=$(ENGINE) ' \
+	BEGIN { count = 0 } \
+	function add(parent, instance, master, pins,  label) { \
+	  label = instance; sub(/^\\/, "", label); \
+	  name[count] = (parent == "" ? "" : parent "/") label; \
+	  path[count] = "dut." (parent == "" ? "" : parent ".") instance " "; \
+	  kind[count] = master; wiring[count] = pins; count++ } \
+	function strings(values,  i, text) { \
+	  for (i = 0; i < count; i++) text = text (i ? ", " : "") "\"" values[i] "\""; \
+	  return "\047{" text "}" } \
+	FNR == NR && $$1 == engine { engines[++engine_count] = $$2 } \
+	FNR == NR && $$1 == "fakeram7_2048x39" { add("", $$2, $$1, "clk ce_in clk we_in") } \
+	FNR < NR && $$1 == "fakeregfile_64x64" { tables[++table_count] = $$2 } \
+	END { \
+	  for (e = 1; e <= engine_count; e++) for (t = 1; t <= table_count; t++) \
+	    add(engines[e], tables[t], "fakeregfile_64x64", "rclk ren_in wclk wen_in"); \
+	  for (i = 0; i < count; i++) { \
+	    split(wiring[i], pin); \
+	    clocks = clocks (i ? ", " : "") "\047{\"" pin[1] "\", \"" pin[3] "\"}"; \
+	    enables = enables (i ? ", " : "") "\047{\"" pin[2] "\", \"" pin[4] "\"}"; \
+	    for (p = 0; p < 2; p++) { \
+	      assigns = assigns sprintf("assign macro_clock[%d][%d]  = %s.%s;\n", i, p, path[i], pin[2 * p + 1]); \
+	      assigns = assigns sprintf("assign macro_enable[%d][%d] = %s.%s;\n", i, p, path[i], pin[2 * p + 2]) } } \
+	  printf "localparam int    MACROS = %d;\n", count; \
+	  printf "localparam string MACRO_NAME   [MACROS] = %s;\n", strings(name); \
+	  printf "localparam string MACRO_MASTER [MACROS] = %s;\n", strings(kind); \
+	  printf "localparam string MACRO_CLOCK  [MACROS][2] = \047{%s};\n", clocks; \
+	  printf "localparam string MACRO_PIN    [MACROS][2] = \047{%s};\n", enables; \
+	  printf "wire macro_clock  [MACROS][2];\nwire macro_enable [MACROS][2];\n%s", assigns }' \
+	$(1) $(2) > $(3)
+
+# $(call shift_files,engine netlist,top netlist,folder of macro_pins.svh)
+shift_files = { $(call file_list,$(1),$(2),$(SIGNOFF_SCRIPTS)/scan_shift_tb.sv); echo +incdir+$(3); }
+
+# Lines of the shift run that go into its report
+shift_lines = chain [0-9]+|macros?
+
 signoff-scan-shift: $(OWN)/scan_shift.rpt
 
 $(OWN)/scan_shift.rpt: $(OWN)/cells.v $(OWN)/chains/chain_constants.svh $(EXPORTS) $(MACRO_MODELS) \
                        $(SIGNOFF_SCRIPTS)/scan_shift_tb.sv $(SIGNOFF_SCRIPTS)/top_harness.svh | $(OWN)/shift
-	$(call file_list,$(OWN)/export/$(ENGINE).v,$(OWN)/export/$(TOP).v,$(SIGNOFF_SCRIPTS)/scan_shift_tb.sv) > $(OWN)/shift/files.f
+	$(call macro_pins,$(OWN)/export/$(TOP).v,$(OWN)/export/$(ENGINE).v,$(OWN)/shift/macro_pins.svh)
+	$(call shift_files,$(OWN)/export/$(ENGINE).v,$(OWN)/export/$(TOP).v,$(OWN)/shift) > $(OWN)/shift/files.f
 	@$(call judged,$(call netlist_sim,$(OWN)/shift/files.f,scan_shift_tb,$(OWN)/chains,$(OWN)/shift/cache,$(OWN)/shift/sim.log) \
-	  ; $(call sim_verdict,$(OWN)/shift/sim.log,chain [0-9]+,scan shift))
+	  ; $(call sim_verdict,$(OWN)/shift/sim.log,$(shift_lines),scan shift))
+
+.PHONY: signoff-scan-shift-chain-negative signoff-scan-shift-enable-negative
+
+signoff-scan-shift-negative: signoff-scan-shift-chain-negative signoff-scan-shift-enable-negative
 
 # The first scan input of the engine tied low cuts one chain in each engine.
-signoff-scan-shift-negative: $(OWN)/cells.v $(OWN)/chains/chain_constants.svh $(EXPORTS) | $(OWN)/negative
+signoff-scan-shift-chain-negative: $(OWN)/cells.v $(OWN)/chains/chain_constants.svh $(EXPORTS) | $(OWN)/negative
 	rm -rf $(OWN)/negative/shift
 	mkdir -p $(OWN)/negative/shift
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(OWN)/export/$(ENGINE).v > $(OWN)/negative/shift/$(ENGINE).v
 	! cmp -s $(OWN)/export/$(ENGINE).v $(OWN)/negative/shift/$(ENGINE).v
-	$(call file_list,$(OWN)/negative/shift/$(ENGINE).v,$(OWN)/export/$(TOP).v,$(SIGNOFF_SCRIPTS)/scan_shift_tb.sv) > $(OWN)/negative/shift/files.f
+	$(call macro_pins,$(OWN)/export/$(TOP).v,$(OWN)/negative/shift/$(ENGINE).v,$(OWN)/negative/shift/macro_pins.svh)
+	$(call shift_files,$(OWN)/negative/shift/$(ENGINE).v,$(OWN)/export/$(TOP).v,$(OWN)/negative/shift) > $(OWN)/negative/shift/files.f
 	if $(call netlist_sim,$(OWN)/negative/shift/files.f,scan_shift_tb,$(OWN)/chains,$(OWN)/negative/shift/cache,$(OWN)/negative/shift/sim.log); then \
 	  echo "FAIL the shift run passed a cut chain"; exit 1; \
 	fi
 	grep -q '^scan shift  FAIL' $(OWN)/negative/shift/sim.log
 	@echo "PASS the shift run fails on a cut chain: $$(grep '^scan shift' $(OWN)/negative/shift/sim.log)"
+
+# The first sample buffer's ce_in moved onto a top chain's scan input, which
+# toggles at the shift edges of that buffer's clock, must fail the buffer.
+signoff-scan-shift-enable-negative: $(OWN)/cells.v $(OWN)/chains/chain_constants.svh $(EXPORTS) | $(OWN)/negative
+	rm -rf $(OWN)/negative/enable
+	mkdir -p $(OWN)/negative/enable
+	sed '0,/\.ce_in([^)]*)/s//.ce_in(scan_in[24])/' $(OWN)/export/$(TOP).v > $(OWN)/negative/enable/$(TOP).v
+	! cmp -s $(OWN)/export/$(TOP).v $(OWN)/negative/enable/$(TOP).v
+	awk '$$1 == "fakeram7_2048x39" { name = $$2 } /\.ce_in\(scan_in\[24\]\)/ { sub(/^\\/, "", name); print name; exit }' \
+	  $(OWN)/negative/enable/$(TOP).v > $(OWN)/negative/enable/buffer.txt
+	test -s $(OWN)/negative/enable/buffer.txt
+	$(call macro_pins,$(OWN)/negative/enable/$(TOP).v,$(OWN)/export/$(ENGINE).v,$(OWN)/negative/enable/macro_pins.svh)
+	$(call shift_files,$(OWN)/export/$(ENGINE).v,$(OWN)/negative/enable/$(TOP).v,$(OWN)/negative/enable) > $(OWN)/negative/enable/files.f
+	if $(call netlist_sim,$(OWN)/negative/enable/files.f,scan_shift_tb,$(OWN)/chains,$(OWN)/negative/enable/cache,$(OWN)/negative/enable/sim.log); then \
+	  echo "FAIL the shift run passed a sample buffer enabled by a scan input"; exit 1; \
+	fi
+	grep -q '^scan shift  FAIL' $(OWN)/negative/enable/sim.log
+	grep -F "macro $$(cat $(OWN)/negative/enable/buffer.txt) " $(OWN)/negative/enable/sim.log \
+	  | grep -q '  FAIL  .* [1-9][0-9]* of [0-9]* edges of [a-z0-9_]* active'
+	@echo "PASS the shift run fails on a sample buffer enabled by a scan input: $$(grep -F "macro $$(cat $(OWN)/negative/enable/buffer.txt) " $(OWN)/negative/enable/sim.log)"
 
 # ---------------------------------------------------------------------------
 # Outputs known after reset, in four states

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// scan_shift_tb.sv : known patterns through every scan chain
+// scan_shift_tb.sv : scan chains shifted with every macro idle
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -22,6 +22,7 @@ module scan_shift_tb;
   localparam real   HIGH_TIME    = 2.5;
   localparam real   SETUP_TIME   = 0.5;
   localparam real   STROBE_TIME  = 0.6;
+  localparam real   SETTLE_TIME  = 0.1;
 
   // The shared ports, netlist, verdict and watchdog; clk and tck stay low.
   localparam string CHECK             = "scan shift";
@@ -34,6 +35,92 @@ module scan_shift_tb;
   localparam logic  SCAN_ENABLE_START = 1'b1;
   `include "top_harness.svh"
 
+  // MACROS, MACRO_NAME, MACRO_MASTER, MACRO_CLOCK, MACRO_PIN and the nets
+  // macro_clock and macro_enable of every macro in the netlists
+  `include "macro_pins.svh"
+
+  localparam int BUFFERS    = 4;
+  localparam int TABLES     = 8;
+  localparam int NAME_WIDTH = 44;
+
+  // ---------------------------------------------------------------------
+  // Macro pins at the shift edges
+  // ---------------------------------------------------------------------
+
+  bit   shifting;
+  int   clock_rises   [MACROS][2];
+  int   rises_before  [MACROS][2];
+  logic enable_held   [MACROS][2];
+  int   pin_edges     [MACROS][2];
+  int   pin_high      [MACROS][2];
+  int   pin_unknown   [MACROS][2];
+  bit   macro_groups  [MACROS][GROUPS];
+  int   macro_edges   [MACROS];
+  int   macro_active  [MACROS];
+  int   macro_unknown [MACROS];
+  int   macro_filling [MACROS];
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    for (genvar pin = 0; pin < 2; pin++) begin : g_pin
+      always @(posedge macro_clock[macro][pin]) begin
+        if (shifting) begin
+          clock_rises[macro][pin]++;
+        end
+      end
+    end
+  end
+
+  // The sample buffer ignores we_in while ce_in is low, so its we_in is
+  // reported as a write select and does not count.
+  function automatic bit enables_macro(input int macro, input int pin);
+    return MACRO_PIN[macro][pin] != "we_in";
+  endfunction
+
+  // Held just before a shift clock rises, as the macros see them at that
+  // edge
+  task automatic hold_macro_pins();
+    enable_held = macro_enable;
+    rises_before = clock_rises;
+  endtask
+
+  // An unknown enable counts as active at every edge, the first
+  // LONGEST_CHAIN included, while the chains still fill. An enable gated by
+  // test_mode and scan_enable is known from the first edge whatever the
+  // flops hold, and an unknown one follows flops that may power up either
+  // way.
+  task automatic judge_macro_pins(input int group, input int shift);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      bit rose;
+      bit high;
+      bit unknown;
+      rose = 1'b0;
+      high = 1'b0;
+      unknown = 1'b0;
+      for (int pin = 0; pin < 2; pin++) begin
+        if (clock_rises[macro][pin] != rises_before[macro][pin]) begin
+          rose = 1'b1;
+          pin_edges[macro][pin]++;
+          if (enable_held[macro][pin] === 1'b1) begin
+            pin_high[macro][pin]++;
+            high |= enables_macro(macro, pin);
+          end else if (enable_held[macro][pin] !== 1'b0) begin
+            pin_unknown[macro][pin]++;
+            unknown |= enables_macro(macro, pin);
+          end
+        end
+      end
+      if (rose) begin
+        macro_edges[macro]++;
+        macro_groups[macro][group] = 1'b1;
+        macro_active[macro] += high | unknown;
+        if (unknown && !high) begin
+          macro_unknown[macro]++;
+          macro_filling[macro] += shift < LONGEST_CHAIN;
+        end
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Shift groups
   // ---------------------------------------------------------------------
@@ -44,7 +131,12 @@ module scan_shift_tb;
     return chain < 24 ? chain / 6 + 1 : 0;
   endfunction
 
-  task automatic pulse(input int group);
+  function automatic string clock_name(input int group);
+    return group == 0 ? "scan_clk_top" : $sformatf("scan_clk_engine%0d", group - 1);
+  endfunction
+
+  task automatic pulse(input int group, input int shift);
+    hold_macro_pins();
     case (group)
       0: scan_clk_top = 1'b1;
       1: scan_clk_engine0 = 1'b1;
@@ -52,7 +144,11 @@ module scan_shift_tb;
       3: scan_clk_engine2 = 1'b1;
       default: scan_clk_engine3 = 1'b1;
     endcase
-    #(HIGH_TIME);
+    // The netlist settles within the time step, and nothing else moves
+    // before SETTLE_TIME has passed.
+    #(SETTLE_TIME);
+    judge_macro_pins(group, shift);
+    #(HIGH_TIME - SETTLE_TIME);
     case (group)
       0: scan_clk_top = 1'b0;
       1: scan_clk_engine0 = 1'b0;
@@ -106,7 +202,7 @@ module scan_shift_tb;
         end
       end
       #(SETUP_TIME);
-      pulse(group);
+      pulse(group, shift);
     end
   endtask
 
@@ -129,11 +225,61 @@ module scan_shift_tb;
     return count;
   endfunction
 
+  // Every clock pin of a macro rises once at each edge of one shift clock
+  // and at no other time, or some edge of the macro went unjudged.
+  function automatic string clock_fault(input int macro);
+    int groups;
+    groups = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      groups += macro_groups[macro][group];
+    end
+    for (int pin = 0; pin < 2; pin++) begin
+      if (groups != 1 || pin_edges[macro][pin] != SHIFTS + 1 || clock_rises[macro][pin] != SHIFTS + 1) begin
+        return $sformatf("%s rose %0d times in shift and at %0d edges of %0d shift clocks, expected once at each of the %0d edges of one",
+                         MACRO_CLOCK[macro][pin], clock_rises[macro][pin], pin_edges[macro][pin], groups, SHIFTS + 1);
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic string macro_clock_name(input int macro);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (macro_groups[macro][group]) begin
+        return clock_name(group);
+      end
+    end
+    return "no shift clock";
+  endfunction
+
+  function automatic string pin_counts(input int macro);
+    string text;
+    text = "";
+    for (int pin = 0; pin < 2; pin++) begin
+      text = {text, pin > 0 ? ", " : "", enables_macro(macro, pin) ? "" : "write select ",
+              $sformatf("%s %0d high and %0d unknown", MACRO_PIN[macro][pin], pin_high[macro][pin], pin_unknown[macro][pin])};
+    end
+    return text;
+  endfunction
+
+  task automatic macro_line(input int macro, input bit passed, input string text);
+    string name;
+    name = MACRO_NAME[macro];
+    while (name.len() < NAME_WIDTH) begin
+      name = {name, " "};
+    end
+    $display("macro %s  %s  %s, %s", name, passed ? "PASS" : "FAIL", MACRO_MASTER[macro], text);
+  endtask
+
   initial begin
     int failed_chains;
+    int failed_macros;
+    int buffers;
+    int tables;
+    bit all_found;
     int shortest;
     int longest;
 
+    shifting = 1'b1;
     fork
       shift_group(0, 0.0);
       shift_group(1, 1.0);
@@ -141,6 +287,7 @@ module scan_shift_tb;
       shift_group(3, 3.0);
       shift_group(4, 4.0);
     join
+    shifting = 1'b0;
 
     failed_chains = 0;
     shortest = SHIFTS;
@@ -185,11 +332,39 @@ module scan_shift_tb;
       end
     end
 
-    if (failed_chains == 0) begin
-      verdict(1'b1, $sformatf("%0d chains of %0d to %0d flops shifted %0d times on clocks 1 ns apart, %0d alternating and at least %0d random bits out of each",
-                              CHAINS, shortest, longest, SHIFTS + 1, ALTERNATING, SHIFTS + 1 - longest - ALTERNATING));
+    // One line a macro, then its masters counted against the design's
+    failed_macros = 0;
+    buffers = 0;
+    tables = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      string fault;
+      buffers += MACRO_MASTER[macro] == "fakeram7_2048x39";
+      tables += MACRO_MASTER[macro] == "fakeregfile_64x64";
+      fault = clock_fault(macro);
+      if (fault != "") begin
+        macro_line(macro, 1'b0, fault);
+        failed_macros++;
+      end else if (macro_active[macro] > 0) begin
+        macro_line(macro, 1'b0, $sformatf("%0d of %0d edges of %s active, %0d of them unknown and %0d of those in the first %0d (%s)",
+                                          macro_active[macro], macro_edges[macro], macro_clock_name(macro), macro_unknown[macro],
+                                          macro_filling[macro], LONGEST_CHAIN, pin_counts(macro)));
+        failed_macros++;
+      end else begin
+        macro_line(macro, 1'b1, $sformatf("0 of %0d edges of %s active (%s)", macro_edges[macro], macro_clock_name(macro),
+                                          pin_counts(macro)));
+      end
+    end
+    all_found = buffers == BUFFERS && tables == TABLES && MACROS == BUFFERS + TABLES;
+    $display("macros  %s  %0d fakeram7_2048x39 and %0d fakeregfile_64x64 of %0d macros in the netlists, %0d and %0d expected",
+             all_found ? "PASS" : "FAIL", buffers, tables, MACROS, BUFFERS, TABLES);
+
+    if (failed_chains == 0 && failed_macros == 0 && all_found) begin
+      verdict(1'b1, $sformatf("%0d chains of %0d to %0d flops shifted %0d times on clocks 1 ns apart, %0d alternating and at least %0d random bits out of each, %0d macros idle at every edge",
+                              CHAINS, shortest, longest, SHIFTS + 1, ALTERNATING, SHIFTS + 1 - longest - ALTERNATING, MACROS));
     end else begin
-      verdict(1'b0, $sformatf("%0d of %0d chains did not deliver their pattern", failed_chains, CHAINS));
+      verdict(1'b0, $sformatf("%0d of %0d chains did not deliver their pattern, %0d of %0d macros enabled or unjudged in shift%s",
+                              failed_chains, CHAINS, failed_macros, MACROS,
+                              all_found ? "" : $sformatf(", the netlists hold %0d macros, not %0d", MACROS, BUFFERS + TABLES)));
     end
     $finish;
   end
