@@ -186,9 +186,8 @@ workloads, and the project's own checks on the final layouts.
        with no samples were undefined.
      - Serious
      - ``MERGE_MODE`` selects strong entries alone or strong and weak
-       together, and a pattern with a count of 0 keeps its target
-       (specification, section 2.2, status bit 3). From release 1.4 a
-       pattern with a count below 4 keeps its target.
+       together, and a pattern with a merged count below 4 keeps its
+       target (specification, section 2.2, status bit 3).
      - ``config``, ``extremes``
      - passed in the testbench
    * - S4
@@ -196,9 +195,10 @@ workloads, and the project's own checks on the final layouts.
        remaining words of a cut packet could be taken as samples.
      - Serious
      - Packets are sent only between passes and are four words long. A
-       packet during a pass is framed, dropped and counted, and its words
-       are never samples. Outside a pass stray words are ignored
-       (interface, section 5.2).
+       packet whose escape word comes in a pass, up to the status word's
+       cycle, is framed, dropped and counted. Every word in a packet's
+       four cycles, cut or whole, is a packet word and never a sample.
+       Outside a pass stray words are ignored (interface, section 5.2).
      - ``packets``
      - passed in the testbench
 

@@ -284,11 +284,10 @@ The first accepted access after each reset is given below.
 
 A reset of one domain alone leaves the other running. ``rst_n`` abandons a
 pass in progress and restores every ``clk`` register and target to its
-reset value. The east lanes are not valid from the first rising edge of
-``clk`` after ``rst_n`` falls until the next pass sends an LLR or a
-pass-end mark. An MBIST request still held in the TAP is granted again
-after the reset. ``trst_n`` abandons an MBIST run, returns the macros to
-their functional drivers and leaves functional traffic unaffected.
+reset value. The interface gives the cycles in which the east lanes are
+not valid (section 8.1). An MBIST request still held in the TAP is granted
+again after the reset. ``trst_n`` abandons an MBIST run, returns the macros
+to their functional drivers and leaves functional traffic unaffected.
 
 6 Host protocol
 ===============
@@ -324,8 +323,11 @@ testbench's workload run).
 
 A packet sent during a pass, a cut or malformed packet, and a ``PASS``
 write while memory BIST is granted are dropped and reported in status bit
-2. Status bit 3 reports that at least one pattern kept its previous
-target. A write to an undefined address is ignored.
+2. A refused or dropped ``PASS`` write sends nothing. A host that sees no
+LLR on lane 0 nine cycles after lane 0's word ``WINDOW``, or no mark 9,377
+cycles after a reestimate's ``PASS`` packet, writes ``PASS`` again. Status
+bit 3 reports that at least one pattern kept its previous target. A write
+to an undefined address is ignored.
 
 7 Test access
 =============
@@ -446,7 +448,9 @@ driven on the falling edge. The two TAPs can be chained on one ``tck``,
 ``tms`` and ``trst_n``, with the first ``tdo`` driving the second
 ``tdi``. The instruction register path is then 8 bits long, and the
 instance not being accessed is set to ``BYPASS``. Both instances return
-the same IDCODE. The instructions are listed below.
+the same IDCODE. ``tck`` can be stopped at 0 for any length of time
+without loss of state (interface, section 9). The instructions are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -472,16 +476,14 @@ the same IDCODE. The instructions are listed below.
 ---------------
 
 Memory BIST runs a March C- on all twelve macros of an instance at once,
-on ``clk`` with ``test_mode`` low. ``MBIST_CTRL`` is updated at
-Update-DR. A run is made as follows:
+on ``clk`` with ``test_mode`` low. A run is made as follows:
 
 1. Select ``MBIST_CTRL`` and set the request bit.
 2. Select ``MBIST_STATUS`` and wait for the grant bit. The grant is given
    only between passes.
-3. Set the start bit in ``MBIST_CTRL`` with the request held. A run starts
-   at each rising edge of start while the grant is held.
-4. Wait for the done bit in ``MBIST_STATUS`` and read the fail bits, which
-   are held until the next start or reset.
+3. Set the start bit in ``MBIST_CTRL`` with the request held. The edges
+   that start a run are given in the interface (section 9).
+4. Wait for the done bit in ``MBIST_STATUS`` and read the fail bits.
 5. Clear the request to return the macros to functional use.
 
 A run with the invert bit set must report every macro failing, which

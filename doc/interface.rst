@@ -181,10 +181,11 @@ kinds of pass are listed below.
 In a load or redetect pass the lanes are independent: each lane's words may
 come with gaps (``west_valid`` low), and the lane's LLRs leave with the same
 gaps. The lane words of a pass are accepted from the fourth cycle after the
-last word of the packet that started it; a word in the three cycles between
-is ignored. Words on a lane after its last word of the pass are ignored. In a
-reestimate pass the block reads the buffers at one word a cycle on every lane
-and ignores the west lanes apart from packets.
+last word of the packet that started it. A word in the three cycles between
+is not a sample, and an escape word there starts a packet that is dropped
+and counted (section 5.2). Words on a lane after its last word of the pass
+are ignored. In a reestimate pass the block reads the buffers at one word a
+cycle on every lane and ignores the west lanes apart from packets.
 
 4.3 LLR output and latency
 --------------------------
@@ -192,11 +193,11 @@ and ignores the west lanes apart from packets.
 In a load or redetect pass each east lane sends exactly 9,216 extrinsic LLRs,
 one for each core bit of its segment, in bit order. The LLR of the bit with
 lane index i leaves ``WINDOW + 9`` cycles after the cycle in which word i was
-presented on the west lane, when the lane's words come without gaps. The
+presented on the west lane, when the lane's words come without gaps. With
+gaps, the LLR of index i leaves 9 cycles after word i + ``WINDOW`` is
+presented. Lane 3's tail steps follow its last word, one a cycle. The
 specification's limit is ``WINDOW + 12`` cycles. The words of a packet sent
 on lane 0 during a pass are not samples, so they delay lane 0 like a gap.
-After the last sample of lane 3 the block runs ``WINDOW`` tail steps on that
-lane by itself.
 
 4.4 Pass end
 ------------
@@ -204,19 +205,21 @@ lane by itself.
 A pass ends when the new targets are in the shadow registers of all four
 engines and the last LLR of every lane has been sent. Its end is marked on east
 lane 0 by the reserved code ``5'b10000`` followed in the next cycle by a
-status word. The mark is sent after a reestimate pass too. From the first
-west word of a load pass to the mark takes at most 9,400 cycles when the
-lanes come without gaps. The targets come into force in every engine at the
-first sample of the next pass.
+status word. After a reestimate pass the mark comes 9,377 cycles after the
+last word of its ``PASS`` packet. From the first west word of a load pass to
+the mark takes at most 9,400 cycles when the lanes come without gaps. The
+targets come into force in every engine at the first sample of the next
+pass.
 
-In a load or redetect pass in which every lane comes without gaps from its
-last core word to its last word, the time of the mark is fixed. Each lane
-ends a number of cycles after the cycle in which its last word was presented,
-as given in the following table, and the mark is sent in the cycle in which
-the last of the four lanes ends. When the four lanes start together without
+In a load or redetect pass in which lanes 0 to 2 come without gaps from
+their last core word to their last word and lane 3's last three words come
+in consecutive cycles, the time of the mark is fixed. Each lane ends a
+number of cycles after the cycle in which its last word was presented, as
+given in the following table, and the mark is sent in the cycle in which the
+last of the four lanes ends. When the four lanes start together without
 gaps, lanes 1 and 2 end last and the mark comes 9,373 cycles after the
-first west word. A gap after a lane's last core word can bring the mark
-earlier.
+first west word. A gap after a lane's last core word, or before one of lane
+3's last two words, can bring the mark earlier.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +248,10 @@ The status word is given below.
      - The merge kept the previous target of at least one pattern (merged count below 4, or variance above the limit)
    * - 4
      - Always 0
+
+A drop or refusal of a packet whose last word (for a cut packet, the word
+that cuts it) comes less than four cycles before a status word is reported
+in the next one.
 
 5 Configuration packets
 =======================
@@ -277,23 +284,29 @@ P[29:0], the first word in bits 9 to 0.
 ----------------------
 
 The escape code is recognized only outside a packet. A packet is dropped,
-and counted in status bit 2, when ``west_valid[0]`` is low in one of its
-cycles, when a payload word has LLR bit 4 set, or when its parity fails. The
-decoder then returns to looking for an escape word, so the rest of a cut
-packet is not decoded. Outside a pass, a lane 0 word that is not part of a
-packet is ignored.
+and counted in status bit 2, when it is cut (``west_valid[0]`` low in one of
+its cycles, or a payload word with LLR bit 4 set) or when its parity fails.
+A cut packet ends in the cycle that cuts it, but every word in its four
+cycles is a packet word and never a sample. An escape word in the rest of
+its cycles starts a new packet. Outside a pass, a word on any lane that is
+not part of a packet is ignored.
 
 Packets are sent only between passes, that is, from the cycle after a
-status word, or after reset, until a ``PASS`` write. A packet that arrives
-during a pass, including its merge, is framed, dropped and counted. Its words
-are not samples. A write to an undefined address is ignored.
+status word, or after reset, until a ``PASS`` write. A packet belongs to a
+pass when its escape word reaches the port from the cycle after the last
+word of the ``PASS`` packet that started the pass up to and including the
+cycle of the pass's status word. Such a packet is framed, dropped and
+counted, and its words are not samples. The status word that reports it is
+given in section 4.4. An escape word from the cycle after the status word on
+is between passes. A write to an undefined address is ignored.
 
 6 Configuration registers
 =========================
 
-The registers are listed below. Every register is reset by ``rst_n``. A
-write takes effect in the cycle after the packet's last word, and its value
-is used from the next pass start on.
+The registers are listed below. Data bits above a register's field are
+ignored. Every register is reset by ``rst_n``. A write takes effect in the
+cycle after the packet's last word, and its value is used from the next pass
+start on.
 
 .. list-table::
    :header-rows: 1
@@ -384,12 +397,17 @@ The outcome where two requests meet on one resource is given below.
 
    * - Requests
      - Outcome
-   * - Packet during a pass
+   * - Packet whose escape word comes from the cycle after the ``PASS``
+       packet up to the status word (section 5.2)
      - Dropped and counted (status bit 2); its words are not samples
    * - MBIST request during a pass
      - Granted after the pass end mark; the pass is unaffected
    * - ``PASS`` write while MBIST is granted
      - Refused and counted (status bit 2)
+   * - ``PASS`` write while a change of the MBIST request crosses into
+       ``clk``
+     - The order is free. The pass runs and is unaffected, or it is refused
+       and counted (status bit 2).
    * - Same-address read and write of a table
      - The read returns the old word; the accumulate forwards the new one
    * - Buffer write-back and prefetch
@@ -434,9 +452,8 @@ rises, as given in the following table.
    * - 1
      - The grant returns before the first packet after the reset can end, so
        a ``PASS`` write in that packet is refused and counted in status bit
-       2. If the start bit is also set, a new run starts as soon as the
-       grant returns, without a new rising edge of start. Done and the fail
-       bits read 0 until that run ends.
+       2. If the start bit is also set, the returning grant starts a run
+       (section 9). Done and the fail bits read 0 until that run ends.
    * - 0
      - No grant is given. A packet that starts at the fifth rising edge of
        ``clk`` can start a pass, and its lane words own the sample buffers
@@ -466,8 +483,9 @@ synchronizer delay. ``test_mode`` must change only while ``clk`` and all five
 scan clocks are low, because the clock multiplexers are not glitch-free.
 
 The effect of one rising clock edge on the ``clk``-domain registers is given
-below for ``scan_enable`` low. The TAP registers and the macro contents are
-not affected by ``rst_n`` in either mode.
+below for ``scan_enable`` low. ``rst_n`` clears neither the TAP registers
+nor the macros in either mode, but a clock edge in test mode can write the
+macros (specification, section 5.4).
 
 .. list-table::
    :header-rows: 1
@@ -545,15 +563,24 @@ instructions are listed below; any other code selects ``BYPASS``.
      - ``BYPASS``
      - 1 bit
 
-``MBIST_CTRL`` is updated at Update-DR. The request is synchronized into
-``clk`` and granted when no pass is active. A run starts at each rising edge
-of start while the grant is held, on all twelve macros at once, with a March
-C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every
-word. With invert set, every read expects the complement of the written
-data, so every macro must fail. The grant falls when the request falls.
+The instruction register is updated in Update-IR and ``MBIST_CTRL`` in
+Update-DR, both on the falling edge of ``tck``. On the falling edge of
+``tck`` in Test-Logic-Reset, ``IDCODE`` is selected and ``MBIST_CTRL`` is
+cleared, which turns the request off. ``tck`` can be stopped at 0 for any
+length of time without loss of state. Capture-DR of ``MBIST_CTRL`` loads its
+present value.
 
-The ``MBIST_STATUS`` register is given below. The fail bits are held from
-the end of a run until the next start or reset.
+The request is synchronized into ``clk`` and granted when no pass is active.
+The grant follows the request within four rising edges of ``clk`` after
+``MBIST_CTRL`` is updated. A run starts at each rising edge of start while
+the grant is held, and when the grant comes with start set. A run tests all
+twelve macros at once with a March C- (up w0; up r0 w1; up r1 w0; down r0
+w1; down r1 w0; up r0) over every word. With invert set, every read expects
+the complement of the written data, so every macro must fail.
+
+The ``MBIST_STATUS`` register is given below. Done and the fail bits are
+held from the end of a run until the next start or ``rst_n``. The fall of
+the request and ``trst_n`` keep them.
 
 .. list-table::
    :header-rows: 1

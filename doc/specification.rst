@@ -60,8 +60,7 @@ The pattern keeps its target t when c < ``MIN_COUNT`` or variance16 >
 ``VARIANCE_LIMIT``. ``MIN_COUNT`` is 4, a constant of the top and not a
 configuration field: with one to three samples the mean's error is of the
 order of the correction that the blend applies, so the target would follow
-the noise of a few samples. (Up to release 1.3 the rule was c = 0.)
-Otherwise the new target is
+the noise of a few samples. Otherwise the new target is
 
   t' = t + ((mean4 - t) >>> BLEND_SHIFT)
 
@@ -226,8 +225,8 @@ the merge waits for the flush words, the timeline grows by one cycle for
 each step of ``WINDOW``. The interface gives the mark's exact cycle for
 lanes that end at different times (section 4.4).
 A redetect pass follows the same timeline. A reestimate pass steps
-through the buffers at one lane index a cycle on every lane and follows it
-too, counted from the first buffer read.
+through the buffers at one lane index a cycle on every lane, and the
+interface gives the cycle of its mark (section 4.4).
 
 5 Memories
 ==========
@@ -313,10 +312,13 @@ derate, which gives a clock-to-output of 240 ps (218 ps at the typical
 corner), and with 50 ps of setup and of hold at every pin. Every figure that
 rests on these views, SRAM timing and power included, is an estimate.
 
-During scan shift every macro enable is held inactive, to avoid writing the
-macros with shift data and to keep their current out of the shift edges.
-Memory BIST runs a March C- on all twelve macros at once through the test
-access port (interface, section 9).
+During scan shift (``test_mode`` and ``scan_enable`` high) every macro
+enable is held inactive, in the engines' statistics tables as in the top's
+sample buffers, to avoid writing the macros with shift data and to keep
+their current out of the shift edges. A capture or reset edge in test mode
+can write the macros, so a scan test leaves their contents undefined, and
+the pass after it must be a load pass. Memory BIST runs a March C- on all
+twelve macros at once through the test access port (interface, section 9).
 
 6 Clocks
 ========
@@ -415,11 +417,10 @@ No port accepts a transfer while the logic behind it is in reset. The west
 lanes ignore every word presented before the fifth rising edge of ``clk``
 after ``rst_n`` rises, which is the first edge at which a word (a packet's
 escape word) is accepted. The top starts no pass until every engine reports
-``lane_ready``. The east lanes are not valid from the assertion of
-``rst_n`` until the block next sends an LLR or a pass-end mark. The TAP
-ignores ``tms`` and ``tdi`` while ``trst_n`` is low and leaves
-Test-Logic-Reset at the first rising edge of ``tck`` with ``tms`` low after
-``trst_n`` rises.
+``lane_ready``. The interface gives the cycles in which the east lanes are
+not valid around a reset (section 8.1). The TAP ignores ``tms`` and
+``tdi`` while ``trst_n`` is low and leaves Test-Logic-Reset at the first
+rising edge of ``tck`` with ``tms`` low after ``trst_n`` rises.
 
 8 Modes
 =======
