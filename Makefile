@@ -47,11 +47,13 @@ TOP_RTL := rtl/common/castres_pkg.sv \
            $(sort $(wildcard rtl/top/*.sv))
 ENGINE_VIEW := $(ENGINE_BUILD)/views/$(ENGINE)_SS.lib
 
-# The top's synthesis reads TOP_SYNTH_RTL, and the GDS merges and the
-# checks take the cells of LAYOUT_FLAVOURS: synthesis maps to RVT and LVT,
-# and the top's hand-built clock stages may take SLVT twins.
-TOP_SYNTH_RTL   := $(TOP_RTL)
-LAYOUT_FLAVOURS := $(FLAVOURS) SLVT
+# The top's synthesis reads TOP_SYNTH_RTL. The GDS merges and the checks
+# take the cells of LAYOUT_FLAVOURS at the engine and TOP_LAYOUT_FLAVOURS at
+# the top, whose hand-built clock stages may take SLVT twins of the
+# synthesized RVT and LVT cells.
+TOP_SYNTH_RTL       := $(TOP_RTL)
+LAYOUT_FLAVOURS     := $(FLAVOURS)
+TOP_LAYOUT_FLAVOURS  = $(LAYOUT_FLAVOURS) $(filter-out $(LAYOUT_FLAVOURS),SLVT)
 
 # Design descriptions and the top's netlist for the early check
 ENGINE_DESIGN     := designs/$(ENGINE).json
@@ -301,7 +303,7 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/files.f $(TOP_SYNTH_RTL) $(filter
 top-constraints: $(TOP_MODES:%=$(TOP_BUILD)/checks/constraints_%.rpt)
 
 $(TOP_BUILD)/checks/constraints_%.rpt: $(TOP_BUILD)/synth/synth.v $(TOP_SDC_DIR)/%.sdc $(TOP_SDC_DIR)/common.sdc $(TOP_SDC_DIR)/scan.sdc constraints/clock_period.sdc scripts/check_constraints.tcl | $(TOP_BUILD)/checks
-	DESIGN=$(TOP) NETLIST=$< FLAVOURS="$(LAYOUT_FLAVOURS)" MACROS="$(TOP_MACROS)" VIEWS=$(ENGINE_VIEW) \
+	DESIGN=$(TOP) NETLIST=$< FLAVOURS="$(TOP_LAYOUT_FLAVOURS)" MACROS="$(TOP_MACROS)" VIEWS=$(ENGINE_VIEW) \
 	  MODE=$* REPORT=$@.tmp SESSION_HOOK=tools/hooks/check_session.tcl \
 	  $(call layout_strict_views,scripts/check_constraints.tcl,$(TOP_BUILD)/checks/constraints_$*.log)
 	mv $@.tmp $@

@@ -181,7 +181,7 @@ $(REPORTS)/stamps/ports_%.sum: reports-force
 $(PORT_HOLD)/top_%.tsv: THREADS = $(REPORT_THREADS)
 $(PORT_HOLD)/top_%.tsv: $(REPORTS)/stamps/ports_%.sum | $(PORT_HOLD)
 	MODE=$(call port_mode,$*) CORNER=$(call port_corner,$*) SDC=constraints/$(TOP)/$(call port_mode,$*).sdc \
-	  DATABASE=$(HOLD_TOP_ODB) SPEF=$(HOLD_TOP_SPEF) FLAVOURS="$(LAYOUT_FLAVOURS)" MACROS=fakeram7_2048x39 BLOCK_LEF=$(HOLD_ENGINE_LEF) \
+	  DATABASE=$(HOLD_TOP_ODB) SPEF=$(HOLD_TOP_SPEF) FLAVOURS="$(TOP_LAYOUT_FLAVOURS)" MACROS=fakeram7_2048x39 BLOCK_LEF=$(HOLD_ENGINE_LEF) \
 	  BLOCK_LIB=$(HOLD_ENGINE_VIEWS)/$(ENGINE)_$(call port_corner,$*).lib OUTPUT=$@.tmp \
 	  timeout $(HOLD_SECONDS) $(call layout,scripts/reports/port_hold.tcl,$(PORT_HOLD)/top_$*.log) \
 	  || { tail -5 $(PORT_HOLD)/top_$*.log; exit 1; }

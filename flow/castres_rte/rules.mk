@@ -123,10 +123,10 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/6_final.odb ;
 # no layout for the fake memories, which have none.
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-             $(foreach vt,$(LAYOUT_FLAVOURS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+             $(foreach vt,$(TOP_LAYOUT_FLAVOURS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
              $(ASAP7_DIR)/lef/$(TOP_MACROS).lef \
              $(ENGINE_LEF)
-TOP_CELL_GDS := $(foreach vt,$(LAYOUT_FLAVOURS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+TOP_CELL_GDS := $(foreach vt,$(TOP_LAYOUT_FLAVOURS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
 
 $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/final_gds.sum
 	python3 $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
