@@ -100,7 +100,7 @@
       "+test=reestimate",
       "+test=packets",
       "+test=mbist_during_pass",
-      "+test=reset_clk",
+      "+test=reset_clk_mode_switch",
       "+test=reset_tap",
       "+test=extremes",
       "+test=gaps",

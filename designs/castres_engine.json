@@ -70,12 +70,12 @@
       "+test=reestimate",
       "+test=packets",
       "+test=mbist_during_pass",
-      "+test=reset_clk",
+      "+test=reset_clk_mode_switch",
       "+test=reset_tap",
       "+test=extremes",
       "+test=gaps",
       "+test=config",
-      "+test=mode_switch"
+      "+test=mbist_reset"
     ]
   },
   "spec": "doc/specification.rst",

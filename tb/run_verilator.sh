@@ -12,10 +12,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/bench/verilator}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
 
+# The twelve runs of design.json and designs/castres_engine.json; the run
+# reset_clk_mode_switch holds the scenarios reset_clk and mode_switch in turn,
+# and each of those two also runs alone by its own name.
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload shift_power mbist reestimate packets mbist_during_pass
-        reset_clk reset_tap extremes gaps config mbist_reset mode_switch)
+        reset_clk_mode_switch reset_tap extremes gaps config mbist_reset)
 fi
 
 # ---------------------------------------------------------------------------
