@@ -15,7 +15,7 @@ cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/ver
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload shift_power mbist reestimate packets mbist_during_pass
-        reset_clk reset_tap extremes gaps config mbist_reset mode_switch)
+        reset_clk_mode_switch reset_tap extremes gaps config mbist_reset)
 fi
 
 rm -rf "$build"
