@@ -60,6 +60,7 @@ ENGINE_DESIGN     := designs/$(ENGINE).json
 TOP_DESIGN        := design.json
 TOP_EARLY_NETLIST := $(TOP_BUILD)/synth/synth.v
 SIGNOFF_CONFIG_$(ENGINE_LEVEL) := signoff/$(ENGINE_LEVEL).toml
+SIGNOFF_CONFIG_$(TOP_LEVEL)    := signoff/$(TOP_LEVEL).toml
 
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk

@@ -37,12 +37,10 @@ GRADE_TOP_SETTINGS    := flow/castres_rte/grade_$(GRADE).tcl $(RELEASED_TOP_DEF)
 # footprint, so the GDS merges and the checks read all three flavours.
 LAYOUT_FLAVOURS := RVT LVT SLVT
 
-# Design descriptions with clk at the grade's period, and the grade's
-# sign-off configurations
+# Design descriptions with clk at the grade's period
 ENGINE_DESIGN     := $(ENGINE_BUILD)/design.json
 TOP_DESIGN        := $(TOP_BUILD)/design.json
 TOP_EARLY_NETLIST := $(TOP_BUILD)/synth/synth.v
-SIGNOFF_CONFIG_$(TOP_LEVEL) := signoff/$(TOP_LEVEL).toml
 
 $(ENGINE_DESIGN): designs/$(ENGINE).json scripts/grade/design_period.py
 	mkdir -p $(@D)
