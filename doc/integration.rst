@@ -20,13 +20,12 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block's figures come from release 1.4 (sections 10 and 11): the
-``make signoff`` of commit ``eaa6f5e``, which built both levels and the
-functional ECO of the top to GDS and ran the sign-off command under its
-release bars on each level in both workloads and the project's own checks
-on the final layouts. The hand-off views, IR maps, shift and port hold
-reports and instance counts were made from the same layouts. The runs are
-recorded in the project's run records.
+The block's signed-off figures are those of release 1.4 (commit
+``eaa6f5e``). Release 1.6 repairs four rules of the interface and the
+specification and lays out both levels afresh (section 10); its figures
+in these notes come from its layouts of build I, on which the engine
+passed whole sign-off runs and the top every check but its mutants, and it
+is not signed off yet. The runs are recorded in the project's run records.
 
 2 Placement
 ===========
@@ -65,8 +64,8 @@ in R0. The hand-off abstract gives the exact shapes.
      - M4
      - Lane k: ``west_valid[k]``, ``west_sample[6k+5:6k]``,
        ``west_llr[5k+4:5k]``, 48 pins in all
-     - y 186.3 to 187.4 (lane 0), 102.3 to 103.3 (lane 1), 57.1 to 58.2
-       (lane 2), 12.0 to 13.1 (lane 3)
+     - y 187.0 to 188.1 (lane 0), 102.3 to 103.3 (lane 1), 57.1 to 58.2
+       (lane 2), 15.4 to 16.4 (lane 3)
      - Input delay 400 ps of the 1.0 ns cycle, 0 ps minimum
    * - East
      - M4
@@ -83,25 +82,25 @@ in R0. The hand-off abstract gives the exact shapes.
      - M5
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
        ``scan_enable``, ``scan_clk_top``
-     - x 104.1 to 105.1
+     - x 104.1 to 105.1, ``scan_enable`` at 71.1
      - ``tms``, ``tdi`` and ``tdo`` 16 ns (40% of ``tck``), ``trst_n``
        within 16 ns
    * - South
      - M5
      - ``scan_in[27:24]``, ``scan_out[27:24]`` (top chains)
-     - x 12.0 to 12.3 (in), 104.2 to 105.0 (out)
+     - x 12.0 to 12.3 (in), 104.7 to 105.0 (out)
      - 2 ns (40% of the scan period) against ``scan_clk_top``
    * - South
      - M5
      - ``scan_clk_engine0``, ``scan_clk_engine1``, ``scan_in[11:0]``,
        ``scan_out[11:0]``
-     - x 149.9 and 150.0 (clocks), 118.2 to 186.9 (chains)
+     - x 152.7 and 152.8 (clocks), 118.2 to 186.9 (chains)
      - 2 ns against the chain's engine scan clock
    * - South
      - M5
      - ``scan_clk_engine2``, ``scan_clk_engine3``, ``scan_in[23:12]``,
        ``scan_out[23:12]``
-     - x 246.0 and 246.1 (clocks), 214.3 to 282.9 (chains)
+     - x 248.8 and 248.9 (clocks), 214.3 to 282.9 (chains)
      - 2 ns against the chain's engine scan clock
 
 The lane budgets hold in func and mbist. In shift and capture the lanes
@@ -110,9 +109,9 @@ a BUFx2 driver, and every output into 5 fF apart from the east lanes.
 
 Every budget is counted from the mean arrival of the clock at the block's
 registers, not from the clock pin. In the final layout the registers of
-every group are clocked about 456 ps after the ``clk`` pin at SS and
-246 ps at FF (the top flow's arrival report at its final stage, release
-1.1). The chip's clock tree should therefore reach the block's ``clk`` pin
+every group are clocked 459 to 463 ps after the ``clk`` pin at SS and
+245 to 246 ps at FF (the top flow's arrival report at its final stage,
+release 1.6). The chip's clock tree should therefore reach the block's ``clk`` pin
 about that much ahead of the front end's and the decoder's registers, or
 their paths lose the difference from their share.
 
@@ -195,22 +194,22 @@ every figure here is an estimate.
      - Top, bumps to engine pins (VDD, VSS)
      - Engine, pins to cells (VDD, VSS)
    * - func
-     - 119.9 mW
-     - 171 mA
-     - 1.26% (8.81 mV at ``u_engine3``), 1.19%
-     - 0.32%, 0.35% (2.42 mV)
+     - 120.2 mW
+     - 172 mA
+     - 1.26% (8.82 mV at ``u_engine3``), 1.20%
+     - 0.39%, 0.36% (2.76 mV)
    * - shift
-     - 36.6 mW
-     - 52 mA
-     - 0.39%, 0.39% (2.74 mV)
-     - 0.07%, 0.07%
+     - 36.8 mW
+     - 53 mA
+     - 0.42% (2.93 mV), 0.39%
+     - 0.08%, 0.08%
 
-Power and the top's drops come from the top's sign-off runs of release
-1.1, the engine's drops from the engine's runs. The current is the power
+Power and the top's drops come from the top's sign-off runs on release
+1.6's build I, the engine's drops from the engine's runs. The current is the power
 over 0.70 V. The limit is 3% per rail at 1.25 times each workload's power,
 which is 2.4% at the simulated power, shared as 2.0% for the top and 0.4%
 for the engine. The two
-levels' drops add, to at most 1.58% on VDD in the func workload. In that
+levels' drops add, to at most 1.65% on VDD in the func workload. In that
 workload an instance draws about 14 mA through each VDD bump on average,
 and its power density is about 2.0 W/mm2. The SoC's two instances draw
 twice these totals when both run the same workload. No run covers memory
@@ -537,52 +536,25 @@ engine holds 21,123, the top's own logic 18,062, and the 12 SRAM macros
 count once each. ``make sizes`` writes the full table with the synthesized
 counts beside them.
 
-10 Functional ECO
-=================
+10 Release 1.6
+==============
 
-Release 1.4 changes the merge as an ECO on the routed top of release 1.3:
-a pattern whose merged count is below 4 keeps its target, where release
-1.3 kept only a pattern with a count of 0 (specification, section 2.2;
-interface, section 4, status bit 3). The engines, the outline, the pins,
-the clock tree and every placed cell of release 1.3 stay as they were.
+Release 1.6 changes the behaviour at the ports in four places, each to
+the rule that the interface and the specification already stated. A
+packet whose escape word comes in a pass, up to the status word's cycle,
+is dropped and counted (interface, section 5.2). A cut packet's words are
+never samples (section 5.2). The TAP applies Update-DR, Update-IR and
+Test-Logic-Reset on the falling edge of ``tck`` (section 9). The engines'
+statistics tables are idle in scan shift (specification, section 5.4). A
+host that keeps to the interface's protocol sees no change.
 
-The RTL of release 1.3 stays unchanged in ``rtl/``, so that ``make``
-still builds release 1.3's top byte for byte in ``build/castres_rte``,
-and ``model/`` and ``tb/`` hold its reference model and testbench with
-the two checks added after that release. The change
-is one patch, ``eco/min_count.patch``, headed by its description, which
-``make`` applies without fuzz to a copy of those three folders in
-``build/castres_rte_eco/src``. The released RTL is that copy, and the
-sign-off configuration of the released top
-(``signoff/castres_rte_eco.toml``) takes its design description from it.
-
-The ECO stage (``make top-eco``) runs in these steps:
-
-1. Synthesis of the patched RTL with the base's script and constraints.
-2. Every register, macro and output port input of the two syntheses is
-   compared. Where the cones differ in structure, an SMT solver decides
-   whether their logic differs over the registers' and ports' values.
-3. For each changed input, the new cone is copied into the base top's
-   final database down to the first nets that the base also has and that
-   the layout still drives from the same cell. Gates of the old cone that
-   are left without loads are removed.
-4. The new cells are placed where they connect, with every start cell
-   locked, and their nets and the nets that lost a pin are routed again
-   incrementally. Fill is added to the gaps, and the GDS is merged as for
-   the base.
-
-The sign-off configuration adds a ``[frozen]`` table that holds ports,
-pins, pin order, outline, placement and clock tree to the base top, with
-the removed gates as its only exceptions, and the equivalence check
-compares the patched layout with the synthesis of the patched RTL.
-
-In release 1.4 one register input changed, that of the divider's tag bit
-which carries the hold flag (``u_merge_hub.u_divider.input_tag_q[5]``).
-Three gates were added in the sites of the four that were removed, no
-start cell moved or changed size, and 22 nets were routed again. The
-block's ports, pin shapes, outline, clock tree, power and slack in every
-mode and corner are those of release 1.3, so a chip that integrated
-release 1.3 takes release 1.4's views without other change.
+Both levels are synthesized, placed and routed afresh from ``rtl/``, which
+holds the merge rule of release 1.4 too. The outline, the engine's outline,
+the macro places, the bump sites and the grid are those of release 1.4,
+but the pins were placed again: 53 of the top's 144 pins and 124 of the
+engine's 138 differ in layer or place (section 2.2 gives the new places),
+so a chip takes release 1.6's views whole. The hand-off views are written
+by ``make handoff`` as before.
 
 11 The 1.2 GHz grade
 ====================
@@ -598,35 +570,29 @@ picoseconds (section 2). ``make handoff-1200`` writes the grade's views
 into ``build/handoff_1200/`` under the modules' names, with a manifest
 that names the grade.
 
-The grade needs no RTL of its own. The engine is built from ``rtl/`` and
-the top from ``rtl/`` with the functional change of release 1.4 applied,
-in the copy that the ECO stage makes (section 10), so both grades have one
-function. The grade differs from the 1.0 GHz block in its layout only:
+The grade needs no RTL of its own. Both levels are built from ``rtl/``,
+so both grades have one function. The grade differs from the 1.0 GHz block in its layout only:
 its own synthesis, placement, clock trees and routing, with SLVT cells
 where the repairs needed them. ``make GRADE=1200`` (or ``make
 TARGET-1200``) builds it in ``build/castres_engine_1200/`` and
-``build/castres_rte_1200/``, while ``make`` builds release 1.4 as
-released. The grade's flow keeps the engine's core at 82.08 um and places
+``build/castres_rte_1200/``, while ``make`` builds the 1.0 GHz block. The grade's flow keeps the engine's core at 82.08 um and places
 every pin of both levels where the released layouts have them, so that
 the pins do not follow the grade's own netlists. The project's own
 drop-in check compares each level's abstract
 of the grade with the released one and fails on any difference in size,
 pin names, layers or places.
 
-The grade is not signed off yet. Its engine passed whole sign-off runs in
-both workloads and its top every check of the sign-off command, its
-mutant check in a run of its own, and the project's own checks passed on
-its layouts, but the
-one ``make signoff-1200`` from a clean checkout under the release bars has
-not been run (record release 1.5, section 6). Its views are for trial
-integration until then.
+The grade is not signed off. It was built and checked on the RTL of
+release 1.4 (record release 1.5), and it is deferred until it is built on
+release 1.6's RTL. Its views are for trial integration until then.
 
 12 Open items
 =============
 
-Release 1.4 is signed off: the engine and the patched top gave SIGNOFF
-PASS under the release bars in the functional and the shift workload, and
-nothing is pending. What passes with the least room is listed below.
+Release 1.4 is signed off. Release 1.6 is not: the one ``make signoff``
+from a clean checkout under the release bars has not been run, and the
+top's mutant check has not run on its RTL and testbench. On build I of
+release 1.6 the figures that pass with the least room are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -636,21 +602,22 @@ nothing is pending. What passes with the least room is listed below.
      - Figure
      - Effect on integration
    * - Shift gaps
-     - 0.9995 ns at SS and 0.9999 ns at FF, 1.000 ns at the reports' 1 ps,
+     - 0.9997 ns at SS and 0.9998 ns at FF, 1.000 ns at the reports' 1 ps,
        on flat timing of the final layouts (own checks). Five gaps fill the
        5 ns period, so every gap reaches 1 ns only with all five groups
-       equal; they are equal to within 0.9 ps.
+       equal; they are equal to within 0.5 ps.
      - Skew between the chip's paths to one instance's scan clock pins
        adds to the shortfall one for one (section 4).
    * - Hold at the TAP inputs
-     - +19.3 ps at FF (``tdi``) and +20.5 ps (``tms``) against the JTAG
-       budget counted from the register nearest the mean arrival of
-       ``tck``; every west input and chain input holds +28.7 ps or more, in
-       every mode, with the engines by their views and in flat timing.
+     - +22.6 ps at FF (``tdi``) against the JTAG budget counted from the
+       register nearest the mean arrival of ``tck``, in every mode, with
+       the engines by their views and in flat timing.
      - The tester and the front end hold their inputs until the block's
-       mean clock arrival, as the budgets state (section 2); the block
-       keeps the figures given beyond that.
+       mean clock arrival, as the budgets state (section 2).
+   * - Engine IR drop
+     - 0.394% on VDD in the functional workload, against the engine's share
+       of 0.4% (sign-off run of the engine).
+     - The chip's bumps must land on the sites of section 3.1.
 
-Figures of the layout in sections 2 and 3 come from release 1.2, whose
-layouts release 1.3 rebuilt unchanged and release 1.4 changed only by the
-three cells of its ECO.
+Section 2.2's pin places and the clock arrivals of section 2 come from
+release 1.6's build I. The power and drops of section 3.2 come from release 1.6's build I: the top's sign-off runs for power and the top's drops, the engine's runs for its drops.

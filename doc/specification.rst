@@ -817,8 +817,8 @@ The engine's size is set by ``WINDOW`` (section 1), and the largest
 allowed value, 32, gives the most cells. Even at 32 the block stays under
 the plan, so no allowed ``WINDOW`` from 16 to 32 reaches the planned
 109,000 instances. No logic is added to reach them. The planned size is
-replaced by the sizes of release 1.2 (commit 8c554d9) at ``WINDOW`` 32,
-given below. Cells are counted without taps, tie cells, fill and decap,
+replaced by the sizes of release 1.6 (build I) at ``WINDOW`` 32, given
+below. Cells are counted without taps, tie cells, fill and decap,
 and the block's totals hold the 12 macros. The buffers and inverters that
 layout adds for repair, hold and the clock trees account for nearly all
 of the growth from synthesis to placement.
@@ -832,24 +832,22 @@ of the growth from synthesis to placement.
      - Placed
    * - Engine, each
      - 23,500
-     - 19,476
-     - 21,123
+     - 19,514
+     - 20,867
    * - Top's own logic
      - 15,000
-     - 10,957
-     - 18,063
+     - 10,940
+     - 19,391
    * - Block, four engines, the top and the 12 macros
      - 109,000
-     - 88,873 (81.5%)
-     - 102,567 (94.1%)
+     - 89,008 (81.7%)
+     - 102,871 (94.4%)
 
-The top's own logic grows most from synthesis to placement, with 1,408
-hold buffers and the repair buffers of its long channel wires (release
-1.1 had 1,315 hold buffers; release 1.0, whose hold repair aimed at 25 ps,
-had 2,808 and 104,045 instances). By the engine's sign-off
-runs, its placed standard cells cover 3,158 um2, about 0.15 um2 an
-instance instead of the estimated 0.13 um2, so the routed engine came out
-at 84.24 um square at 54.4% utilization.
+The top's own logic grows most from synthesis to placement, with 1,559
+hold buffers and the repair buffers of its long channel wires. By the
+engine's sign-off runs, its placed standard cells cover 3,146 um2, about
+0.15 um2 an instance instead of the estimated 0.13 um2, so the routed engine came out
+at 84.24 um square at 53.6% utilization of its core by cells and tables.
 From it and channels of at most 12 um the outline was fixed at RTL freeze
 at 310 um by 198 um (61,380 um2, 1.57:1).
 
@@ -862,10 +860,12 @@ faster drive, a drop-in for the 1.0 GHz block. Its levels are
 ``castres_engine`` and ``castres_rte``, the instance names, ports,
 outline of 310 um by 198 um, the engine's outline of 84.24 um square, pin
 positions, macro placement and channels of the 1.0 GHz block, so that chip
-integration changes nothing but the views. The top is synthesized, placed
-and routed afresh from release 1.4's function, that is ``rtl/`` with the
-functional change of section 2.2, and the engine from ``rtl/``. No RTL
-differs from the 1.0 GHz block's. The grade's flow keeps the engine's core
+integration changes nothing but the views. Both levels are synthesized,
+placed and routed afresh from ``rtl/``, and no RTL differs from the
+1.0 GHz block's. The figures of this section come from the grade's builds
+on the RTL before the repairs of interface sections 5.2 and 9 and of
+section 5.4, and the grade has not been built on the present RTL. The
+grade's flow keeps the engine's core
 at 82.08 um and places every pin of both levels where the released
 layouts have it, since the pin placer would otherwise follow the grade's
 own netlists.

@@ -352,6 +352,52 @@ the stage does not give.
      - 0
      - 61,380 um² die
 
+   * - release_1_6 build G
+     - both
+     - routed to GDS from the repaired RTL with release 1.4's flow settings
+     - +41.0 engine, +88.0 top
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - shift gaps failed, 0.9990 ns at SS (flat)
+   * - release_1_6 build H
+     - top
+     - routed to GDS, SLVT twins for the hand-built clock stages
+     - —
+     - 0
+     - —
+     - 0
+     - 0
+     - shift gaps failed, 0.9995 ns judged 0.999 ns
+   * - release_1_6 build I
+     - top
+     - routed to GDS, trim moves of two groups at once
+     - +52.4
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 44,684 um², 74%; own checks 7 of 7, shift gaps 0.9997 ns
+   * - release_1_6 (engine runs)
+     - engine
+     - whole runs with ``--record``, func and shift, on build I
+     - +52.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 7,096 um² die, 53.6% (own check)
+   * - release_1_6 (top runs)
+     - top
+     - every check but mutants with ``--record``, func and shift, on build I
+     - +58.3
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 61,380 um² die
+
 2 Records
 =========
 
@@ -366,14 +412,16 @@ release 1.1's layout, and the run of release 1.2, with the port hold
 tables port_hold_1_1.txt and port_hold.txt) and release_1_3.rst (the
 surviving mutants, the mutant checks' proofs and memory, and the run of
 release 1.3), release_1_4.rst (the functional ECO of the top and the
-run of release 1.4) and release_1_5.rst (the 1.2 GHz grade's builds and
+run of release 1.4), release_1_5.rst (the 1.2 GHz grade's builds and
 runs, whose consoles and own checks are in the files named with
-``_1200``). The sign-off runs' console
+``_1200``) and release_1_6.rst (the four RTL repairs and builds G to I,
+whose consoles, own checks, sizes and hold reports are in the folder
+release_1_6). The sign-off runs' console
 lines of the latest release are in
 signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their
 the figures that each run's record check compares with in signoff.csv
-(written by the sign-off command's ``--record`` on release 1.1's build D),
+(written by the sign-off command's ``--record`` on release 1.6's build I),
 and the project's own checks in own_checks.txt. The table's
 first column names them. The console lines of earlier whole runs were
 replaced by those of later ones and stay in the history of the

@@ -4,37 +4,37 @@ castres_engine-func,bench_pass_cycles,9373
 castres_engine-func,bench_shift_end_ns,6077
 castres_engine-func,bench_shift_full_ns,5077
 castres_engine-func,bench_window_samples,32
-castres_engine-func,cell_area_um2,3177.9
+castres_engine-func,cell_area_um2,3146.17
 castres_engine-func,core_area_um2,6737.13
 castres_engine-func,die_area_um2,7096.38
 castres_engine-func,excepted_endpoints,8
 castres_engine-func,exceptions,14
-castres_engine-func,hold_slack_ns,0.010373
+castres_engine-func,hold_slack_ns,0.008872
 castres_engine-func,max_delays_ns,0.4
 castres_engine-func,period_ns,1
-castres_engine-func,power_mw,24.2726
-castres_engine-func,setup_slack_ns,0.036391
-castres_engine-func,synth_cells,19557
-castres_engine-func,timed_endpoints,34025
-castres_engine-func,wire_length_um,86891.2
+castres_engine-func,power_mw,24.2075
+castres_engine-func,setup_slack_ns,0.052837
+castres_engine-func,synth_cells,19516
+castres_engine-func,timed_endpoints,34021
+castres_engine-func,wire_length_um,88165.8
 castres_engine-shift,bench_latency_cycles,41
 castres_engine-shift,bench_pass_cycles,9373
 castres_engine-shift,bench_shift_end_ns,6077
 castres_engine-shift,bench_shift_full_ns,5077
 castres_engine-shift,bench_window_samples,32
-castres_engine-shift,cell_area_um2,3177.9
+castres_engine-shift,cell_area_um2,3146.17
 castres_engine-shift,core_area_um2,6737.13
 castres_engine-shift,die_area_um2,7096.38
 castres_engine-shift,excepted_endpoints,8
 castres_engine-shift,exceptions,14
-castres_engine-shift,hold_slack_ns,0.010373
+castres_engine-shift,hold_slack_ns,0.008872
 castres_engine-shift,max_delays_ns,0.4
 castres_engine-shift,period_ns,1
-castres_engine-shift,power_mw,7.30104
-castres_engine-shift,setup_slack_ns,0.036391
-castres_engine-shift,synth_cells,19557
-castres_engine-shift,timed_endpoints,34025
-castres_engine-shift,wire_length_um,86891.2
+castres_engine-shift,power_mw,7.27527
+castres_engine-shift,setup_slack_ns,0.052837
+castres_engine-shift,synth_cells,19516
+castres_engine-shift,timed_endpoints,34021
+castres_engine-shift,wire_length_um,88165.8
 castres_engine_1200-func,bench_latency_cycles,41
 castres_engine_1200-func,bench_pass_cycles,9373
 castres_engine_1200-func,bench_shift_end_ns,6077
@@ -76,39 +76,39 @@ castres_rte-func,bench_pass_cycles,9373
 castres_rte-func,bench_shift_end_ns,6077
 castres_rte-func,bench_shift_full_ns,5077
 castres_rte-func,bench_window_samples,32
-castres_rte-func,cell_area_um2,2426.78
+castres_rte-func,cell_area_um2,2544.28
 castres_rte-func,core_area_um2,60251.8
 castres_rte-func,die_area_um2,61380
-castres_rte-func,excepted_endpoints,2532
+castres_rte-func,excepted_endpoints,2544
 castres_rte-func,exceptions,33
-castres_rte-func,hold_slack_ns,0.002843
+castres_rte-func,hold_slack_ns,0.011099
 castres_rte-func,latency_over_window,9
 castres_rte-func,max_delays_ns,24
 castres_rte-func,period_ns,1
-castres_rte-func,power_mw,119.928
-castres_rte-func,setup_slack_ns,0.090065
-castres_rte-func,synth_cells,10959
-castres_rte-func,timed_endpoints,24941
-castres_rte-func,wire_length_um,145453
+castres_rte-func,power_mw,120.192
+castres_rte-func,setup_slack_ns,0.058288
+castres_rte-func,synth_cells,10942
+castres_rte-func,timed_endpoints,24984
+castres_rte-func,wire_length_um,147245
 castres_rte-shift,bench_latency_cycles,41
 castres_rte-shift,bench_pass_cycles,9373
 castres_rte-shift,bench_shift_end_ns,6077
 castres_rte-shift,bench_shift_full_ns,5077
 castres_rte-shift,bench_window_samples,32
-castres_rte-shift,cell_area_um2,2426.78
+castres_rte-shift,cell_area_um2,2544.28
 castres_rte-shift,core_area_um2,60251.8
 castres_rte-shift,die_area_um2,61380
-castres_rte-shift,excepted_endpoints,2532
+castres_rte-shift,excepted_endpoints,2544
 castres_rte-shift,exceptions,33
-castres_rte-shift,hold_slack_ns,0.002843
+castres_rte-shift,hold_slack_ns,0.011099
 castres_rte-shift,latency_over_window,9
 castres_rte-shift,max_delays_ns,24
 castres_rte-shift,period_ns,1
-castres_rte-shift,power_mw,36.5796
-castres_rte-shift,setup_slack_ns,0.090065
-castres_rte-shift,synth_cells,10959
-castres_rte-shift,timed_endpoints,24941
-castres_rte-shift,wire_length_um,145453
+castres_rte-shift,power_mw,36.8375
+castres_rte-shift,setup_slack_ns,0.058288
+castres_rte-shift,synth_cells,10942
+castres_rte-shift,timed_endpoints,24984
+castres_rte-shift,wire_length_um,147245
 castres_rte_1200-func,bench_latency_cycles,41
 castres_rte_1200-func,bench_pass_cycles,9373
 castres_rte_1200-func,bench_shift_end_ns,6077
