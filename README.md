@@ -43,7 +43,8 @@ check but its mutants in both workloads (29 checks passed each and none failed, 
 checks, 7 of 7 with their 8 negative tests. Not done: the top's mutant check on the new RTL and
 testbench, and the one `make signoff` from a clean checkout under the
 release bars, which signs release 1.6 off. Release 1.4 (commit `eaa6f5e`,
-record `runs/release_1_4.rst`) stays the signed-off block until then.
+record `runs/release_1_4.rst`) stays the signed-off block until then;
+`make` builds release 1.6, and release 1.4 builds at its commit.
 The 1.2 GHz grade (release 1.5, record `runs/release_1_5.rst`) was built
 on release 1.4's RTL and is deferred until it is built on release 1.6's.
 
