@@ -209,7 +209,8 @@ Each mutant that survives the testbench was worked through the interface
 to find a legal use that shows it at the ports. The runs added for the
 others are listed in the release 1.3 record. The mutants below change no
 port in any legal use, so they stay survivors of the locked draw. The
-numbers are those of the sign-off consoles.
+numbers are those of release 1.6's sign-off consoles; the engine's draw
+leaves no survivor.
 
 .. list-table::
    :header-rows: 1
@@ -249,30 +250,22 @@ numbers are those of the sign-off consoles.
        uses that only ANDed with the other engines' into the west input's
        ready register, which waits for the top's own release, so the
        first word is still accepted at the fifth edge.
-   * - top 106
+   * - top 107
      - ``inflight_q`` stuck at 1 in the load condition of buffer 1's
        next-word register
      - The register then reloads the SRAM's output while a word is held
        and no read is in flight. That output moves only on a prefetch read,
        a write-back after a pop, or BIST, and the next-word valid flag is
        0 in each of those cases, so the reloaded value is never used.
-   * - engine 4
-     - The BIST write enable of table 0 stuck at 1
-     - While the grant is held, table 0 is written in every cycle. In a
-       march read cycle it writes the value that the element's own write
-       puts there a cycle later, and the macro returns the old word, so
-       every read, done and fail are unchanged. Other extra writes change
-       only contents that a pass invalidates at its first sample, and the
-       grant is never held during a pass.
 
 3 The 1.2 GHz grade
 ===================
 
 The grade's plan (specification, section 14) was reviewed before its first
 synthesis. Cases G1 to G5 were worked through the plan as it was written,
-and G6 to G14 are the findings of one reviewer with no part in the plan,
-given only the requirements, the grade's plan, its limits and release
-1.4's measured figures. The status column gives the result of the grade's
+and G6 to G14 came from a second pass over the plan that was given only
+the requirements, the grade's plan, its limits and release 1.4's measured
+figures. The status column gives the result of the grade's
 runs named in the record of release 1.5.
 
 .. list-table::

@@ -20,12 +20,12 @@ a hard macro without parameters, because ``WINDOW`` and the scan chain
 counts are fixed in the package ``castres_pkg``. Both instances use the
 same views.
 
-The block's signed-off figures are those of release 1.4 (commit
-``eaa6f5e``). Release 1.6 repairs four rules of the interface and the
-specification and lays out both levels afresh (section 10); its figures
-in these notes come from its layouts of build I, on which the engine
-passed whole sign-off runs and the top every check but its mutants, and it
-is not signed off yet. The runs are recorded in the project's run records.
+The block's signed-off figures are those of release 1.6 (commit
+``b990246``), which repairs four rules of the interface and the
+specification and lays out both levels afresh (section 10). Its figures in
+these notes come from its layouts, built as build I and rebuilt byte for
+byte by the release's sign-off run. The runs are recorded in the project's
+run records.
 
 2 Placement
 ===========
@@ -204,8 +204,8 @@ every figure here is an estimate.
      - 0.42% (2.93 mV), 0.39%
      - 0.08%, 0.08%
 
-Power and the top's drops come from the top's sign-off runs on release
-1.6's build I, the engine's drops from the engine's runs. The current is the power
+Power and the top's drops come from the top's sign-off runs of release
+1.6, the engine's drops from the engine's runs. The current is the power
 over 0.70 V. The limit is 3% per rail at 1.25 times each workload's power,
 which is 2.4% at the simulated power, shared as 2.0% for the top and 0.4%
 for the engine. The two
@@ -530,9 +530,9 @@ every SRAM figure in the views is an estimate.
 9 Sizes
 =======
 
-The placed block holds 102,566 instances without taps, tie cells and
+The placed block holds 102,871 instances without taps, tie cells and
 fill, against the planned 109,000 (specification, section 13.8). Each
-engine holds 21,123, the top's own logic 18,062, and the 12 SRAM macros
+engine holds 20,867, the top's own logic 19,391, and the 12 SRAM macros
 count once each. ``make sizes`` writes the full table with the synthesized
 counts beside them.
 
@@ -589,10 +589,8 @@ release 1.6's RTL. Its views are for trial integration until then.
 12 Open items
 =============
 
-Release 1.4 is signed off. Release 1.6 is not: the one ``make signoff``
-from a clean checkout under the release bars has not been run, and the
-top's mutant check has not run on its RTL and testbench. On build I of
-release 1.6 the figures that pass with the least room are listed below.
+Release 1.6 is signed off. The figures that pass with the least room are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -620,4 +618,6 @@ release 1.6 the figures that pass with the least room are listed below.
      - The chip's bumps must land on the sites of section 3.1.
 
 Section 2.2's pin places and the clock arrivals of section 2 come from
-release 1.6's build I. The power and drops of section 3.2 come from release 1.6's build I: the top's sign-off runs for power and the top's drops, the engine's runs for its drops.
+release 1.6's layouts. The power and drops of section 3.2 come from its
+sign-off runs: the top's for power and the top's drops, the engine's for
+its drops.

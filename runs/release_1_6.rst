@@ -240,15 +240,81 @@ The project's own checks passed 7 of 7 on build I, and their 8 negative
 tests failed as intended (``release_1_6/own_checks.txt``). CI on a clean
 clone of ``6a4f509`` passed in 21.9 minutes, beside the record runs.
 
-5 Not done
-==========
+5 make signoff
+==============
 
-- The one ``make signoff`` from a clean checkout under the release bars
-  has not been run, so release 1.6 is not signed off. It needs about four
-  hours now that the engines' runs take longer.
-- The top's mutant check has not run on release 1.6's RTL and testbench.
-  Its draw covers the changed top modules, so the survivors of release 1.4
-  (26 of 30, 19 of 20) are no guide.
-- The new layouts do not keep release 1.4's pins (section 3).
-- The hand-off views, sizes and hold reports were made on build I; the IR
-  maps were not drawn again.
+``make signoff`` ran as one command on a clean clone of ``b990246`` with
+an empty build folder and swap off, sampled every 3 s by
+``scripts/measure/memory_profile.py``, from 12:32:45 to 18:36:15 UTC
+(364 minutes), exit status 0, at a peak of 32.4 GB resident
+(``memory_make_signoff_1_6.txt``; the least free memory, 3.6 GB, came
+while the mutant check below ran beside it). It built both levels from ``rtl/`` to
+GDS, then ran the whole sign-off runs under the release bars and the own
+checks. The commits after ``6a4f509`` change documents and ``runs/``
+only, so the run judged the RTL, testbench and flow of build I.
+
+- Both levels' synthesized netlists, final DEFs and the engine's timing
+  views equal build I's byte for byte, so the release judged build I's
+  layouts, and the deliverables made on build I (sizes, hold reports,
+  hand-off views) stand for them.
+- ``castres_engine``, func 12:34 to 13:14 and shift 13:14 to 13:54:
+  SIGNOFF PASS, 28 checks passed each (the 27 of build I's runs and
+  ``record``, which compared with the figures that build I's runs wrote),
+  setup +52.8 ps, hold +8.9 ps, IR 0.394% and 0.084%, mutants 30 of 30
+  and 20 of 20, the gate-level check of all twelve runs, ``mbist_reset``
+  and ``reset_clk_mode_switch`` among them, on the engine's synthesized
+  and final netlists.
+- ``castres_rte`` func, 13:55 to 18:11 at one core: SIGNOFF PASS, 31
+  checks passed (``frozen``, ``antenna`` and ``faults`` not applicable),
+  setup +58.3 ps, hold +11.1 ps, IR 1.26%, power 120.2 mW, coverage 100%
+  of 988 lines and 505 branches, ``levels`` (the engine's run says PASS),
+  mutants 26 of 30 and 19 of 20, and the gate-level check of all twelve
+  runs, ``reset_clk_mode_switch`` among them, on the top's synthesized
+  and final netlists from three random starts and from all ones.
+- ``castres_rte`` shift, 14:11 to 18:33 at one core: SIGNOFF PASS, 31
+  checks passed, the same as func; IR 0.42%, power 36.8 mW, mutants 26
+  of 30 and 19 of 20.
+- Own checks: flat timing, clock targets, scan chains, scan shift, reset
+  state, layout targets and MBIST, 7 of 7, from 18:33 to 18:36, and each
+  of the 8 negative tests failed as intended (``own_checks.txt``). Their
+  figures equal build I's (flat setup +41.0 ps, hold +10.4 ps; shift gaps
+  0.9997 ns at SS and 0.9998 ns at FF; 12 macros idle at every shift
+  edge).
+
+The top's mutant check scored 26 of 30 and 19 of 20, as in release 1.4,
+with the same five survivors in the same lines (numbered 3, 16, 18, 28
+and 107 in this draw; design review, section 2). A run of that check
+alone on build I (``--only mutants -j 1``, 12:33 to 13:46, beside the
+engine's runs) gave the same score and survivors before the top's runs
+began. The engine's draw leaves no survivor. The repairs change none of
+the lines or modules that the five survivors mutate (in ``castres_rte.sv``
+they only wire two new signals), so the design review's reasons, worked
+out on release 1.3's RTL, were not worked through again.
+
+The top's runs took longer than release 1.4's (131 minutes for the func
+run): at one core the top's checks run nearly one after another, the
+gate-level check compiles each netlist's bench in one compiler process at
+a time and runs the longer ``packets`` run from four starts, and the
+mutant check builds its bench again.
+
+6 Not done, and weak points
+===========================
+
+- ``make signoff`` took 364 minutes against the aim of three hours (204
+  in release 1.4). The top's runs keep one core, the only bound the
+  sign-off command offers on its two mutant models of about 23 GB, so the
+  top's checks run nearly one after another, and they took 256 and 262
+  minutes. The engine's two runs, 80 minutes one after the other, could
+  run side by side; that was not tried.
+- The new layouts do not keep release 1.4's pin places (section 3).
+- The IR maps were drawn from the release run's sign-off reports
+  (``ir_maps/``); sizes and hold reports were made on build I, whose
+  layouts the release run rebuilt byte for byte. ``make handoff`` ran on
+  build I only in a modified work tree, so its manifest was not taken;
+  ``handoff_manifest.txt`` is still release 1.4's, and release 1.6's
+  views are to be written by ``make handoff`` from a clean checkout.
+- The testbench leaves out escape words in S-6 and S-7 and a cut packet
+  just before a status word, and Update-IR on the falling edge has no
+  effect that the ports show with ``tck`` stopped (section 2).
+- The engine's IR drop in the functional workload, 0.394%, is within
+  0.006 points of its 0.4% share.

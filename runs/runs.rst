@@ -397,6 +397,33 @@ the stage does not give.
      - 0
      - 0
      - 61,380 um² die
+   * - release_1_6 (top mutants)
+     - top
+     - the mutant check alone (``--only mutants -j 1``) on build I
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 26 of 30, 19 of 20
+   * - release_1_6 (engine release runs)
+     - engine
+     - make signoff as one command on ``b990246``, whole runs under the release bars, func and shift
+     - +52.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 7,096 um² die; SIGNOFF PASS
+   * - release_1_6 (top release runs)
+     - top
+     - make signoff as one command on ``b990246``, whole runs under the release bars at one core, func and shift side by side
+     - +58.3
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 61,380 um² die; SIGNOFF PASS; mutants 26 of 30, 19 of 20
 
 2 Records
 =========
@@ -416,13 +443,14 @@ run of release 1.4), release_1_5.rst (the 1.2 GHz grade's builds and
 runs, whose consoles and own checks are in the files named with
 ``_1200``) and release_1_6.rst (the four RTL repairs and builds G to I,
 whose consoles, own checks, sizes and hold reports are in the folder
-release_1_6). The sign-off runs' console
-lines of the latest release are in
+release_1_6, and the release run of section 5). The sign-off runs'
+console lines of the latest release, 1.6, are in
 signoff_castres_engine-func.txt, signoff_castres_engine-shift.txt,
 signoff_castres_rte-func.txt and signoff_castres_rte-shift.txt, their
 the figures that each run's record check compares with in signoff.csv
 (written by the sign-off command's ``--record`` on release 1.6's build I),
-and the project's own checks in own_checks.txt. The table's
+the project's own checks in own_checks.txt, and the release run's memory
+in memory_make_signoff_1_6.txt. The table's
 first column names them. The console lines of earlier whole runs were
 replaced by those of later ones and stay in the history of the
 repository.

@@ -9,12 +9,14 @@ on the new targets. It is built in ASAP7 for 1.0 GHz at the SS corner: four
 hardened segment engines (`castres_engine`, placed as `u_engine0` to
 `u_engine3`) and the top `castres_rte`, with 12 SRAM macros.
 
-![Routed top of release 1.6 (build I): sample buffers in the west bank, 2 by 2 engines, merge hub at the channel crossing](runs/castres_rte_final.png)
+![Routed top of release 1.6 (build I, the release run's layouts): sample buffers in the west bank, 2 by 2 engines, merge hub at the channel crossing](runs/castres_rte_final.png)
 
-**Release 1.6: in progress on the layouts of build I (flow and RTL of
-commit `6a4f509`), not signed off.** Release 1.6 repairs four defects of
-release 1.4's RTL and lays out both levels afresh from `rtl/` (record
-`runs/release_1_6.rst`):
+**Release 1.6: signed off.** One `make signoff` from a clean clone of
+commit `b990246` gave SIGNOFF PASS for both levels in both workloads under
+the release bars, and the project's own checks passed (record
+`runs/release_1_6.rst`, section 5). Its layouts equal those of build I
+(flow and RTL of commit `6a4f509`) byte for byte. Release 1.6 repairs four
+defects of release 1.4's RTL and lays out both levels afresh from `rtl/`:
 
 - A packet whose escape word comes in a pass, up to the status word's
   cycle, is dropped and counted; release 1.4 executed those from five
@@ -32,33 +34,26 @@ sign-off configuration (`flow/castres_rte/function_eco.mk`,
 `signoff/castres_rte_eco.toml`) stay in the tree outside the build and CI,
 and run at commit `eaa6f5e`. The testbench checks of the repairs fail on
 release 1.4's RTL and pass on release 1.6's, the scan shift simulation
-now requires every macro enable to be idle at every shift edge (it fails
-all eight tables of release 1.4's engine), and the thirteen scenarios of
-the testbench run in twelve runs at both levels, so that every one runs on
-both levels' netlists.
+requires every macro enable to be idle at every shift edge (it fails all
+eight tables of release 1.4's engine), and the thirteen scenarios of the
+testbench run in twelve runs at both levels, so that every one runs on
+both levels' netlists: the gate-level check of the release run passed all
+twelve runs on each level's synthesized and final netlists.
 
-Done on build I: the engine's whole sign-off runs in both workloads
-(SIGNOFF PASS, 27 checks each, with `--record`); the top's runs of every
-check but its mutants in both workloads (29 checks passed each and none failed, gate-level runs of all twelve runs, `reset_clk_mode_switch` among them, on the top's synthesized and final netlists); the project's own
-checks, 7 of 7 with their 8 negative tests. Not done: the top's mutant check on the new RTL and
-testbench, and the one `make signoff` from a clean checkout under the
-release bars, which signs release 1.6 off. Release 1.4 (commit `eaa6f5e`,
-record `runs/release_1_4.rst`) stays the signed-off block until then;
-`make` builds release 1.6, and release 1.4 builds at its commit.
 The 1.2 GHz grade (release 1.5, record `runs/release_1_5.rst`) was built
 on release 1.4's RTL and is deferred until it is built on release 1.6's.
 
 ## Targets and results
 
-The column of release 1.6 comes from build I: the whole sign-off runs of
-the engine and the top's runs without its mutant check (consoles in
-`runs/release_1_6/`), the project's own checks
-(`runs/release_1_6/own_checks.txt`) and the deliverables made on the same
-layouts (`make sizes`, `make shift-hold`, `make port-hold`). The column of
-release 1.4 comes from its `make signoff` on commit `eaa6f5e` (consoles in
-`runs/signoff_*.txt`, own checks in `runs/own_checks.txt`).
+The column of release 1.6 comes from its `make signoff` on a clean clone
+of commit `b990246` (consoles in `runs/signoff_*.txt`, own checks in
+`runs/own_checks.txt`) and from the deliverables made on build I, whose
+layouts the release run rebuilt byte for byte (`make sizes`, `make
+shift-hold`, `make port-hold`). The column of release 1.4 comes from its
+`make signoff` on commit `eaa6f5e` (record `runs/release_1_4.rst`; its
+consoles are in the repository's history at that commit).
 
-| Target | Specification | Release 1.6 (in progress, build I) | Release 1.4 (signed off) | Run |
+| Target | Specification | Release 1.6 (signed off) | Release 1.4 | Run |
 |---|---|---|---|---|
 | Clock at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold in every mode at SS and FF | engine: setup +52.8 ps, hold +8.9 ps; top (engines by their views): setup +58.3 ps, hold +11.1 ps; flat across the hierarchy: setup +41.0 ps, hold +10.4 ps, all four modes; every data port of the top +22.6 ps or more at FF | engine: setup +50.1 ps, hold +10.2 ps; top: setup +94.6 ps, hold +11.3 ps; flat: setup +44.4 ps, hold +10.7 ps; ports +19.3 ps or more at FF | sign-off runs, own checks, `make port-hold` |
 | Pass, first west word to the pass-end mark | at most 9,400 cycles | 9,373 | 9,373 | testbench `workload` |
@@ -77,7 +72,7 @@ release 1.4 comes from its `make signoff` on commit `eaa6f5e` (consoles in
 | Outline | about 1.6:1, die at most 61,380 um2 | 310 x 198 um, 61,380 um2 (1.57:1); engine 84.24 um square | the same | sign-off runs |
 | Layers | engines M1-M6, top M1-M7, power M8-M9 | engine signals on M2-M6; top's signals at most M7, supply to M9 | the same | sign-off runs |
 | Coverage | 90% of lines and branches | engine RTL 100% and 100%; whole RTL 100% of lines and branches | 100% and 100% | sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control (release bars 85% and 70%) | engine 30 of 30 and 20 of 20; top not run | engine 29 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control (release bars 85% and 70%) | engine 30 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | engine 29 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | sign-off runs |
 
 ## Closed and open
 
@@ -86,30 +81,29 @@ reference model and the self-checking testbench, with the checks of the
 four repairs and every scenario in the twelve runs of each level; the RTL
 of both levels with the repairs and release 1.4's merge rule; constraints
 for both levels in the four modes; both levels routed and filled to GDS
-from `rtl/` (build I); the engine's whole sign-off runs in both
-workloads; the top's runs of every check but its mutants in both
-workloads; flat timing, skew, shift gaps, chains, scan shift with the
-macro enables, the four-state reset run, the MBIST run on the final
-netlists and the layout targets by the project's own scripts, each seen to
-fail once on a bad input; hand-off views, shift hold and port hold reports
-and instance counts on build I; the integration notes.
+from `rtl/`; the whole sign-off runs of both levels in both workloads
+under the release bars, in one `make signoff`, with SIGNOFF PASS each;
+flat timing, skew, shift gaps, chains, scan shift with the macro enables,
+the four-state reset run, the MBIST run on the final netlists and the
+layout targets by the project's own checks, each seen to fail once on a
+bad input; hand-off views, shift hold and port hold reports and instance
+counts on build I (the same layouts); the integration notes.
 
-Open for release 1.6 (record release 1.6, section 5): the one `make
-signoff` from a clean checkout under the release bars, which has not been
-run, and the top's mutant check on the new RTL and testbench, which ran in
-no run. Nothing is in `signoff/pending` or `tb/pending`, since no check
-failed. Not closed and written down: the new layouts do not keep release
-1.4's pin places (53 of the top's 144 pins and 124 of the engine's 138
-moved), so a chip takes release 1.6's views whole; the engine's IR drop in
-the functional workload is 0.394% against its 0.4% share; the engine's
-whole runs now take about 44 minutes each, against 11 in release 1.4,
-because the longer `packets` run dominates the gate-level check; the
-testbench leaves out escape words in S-6 and S-7 and a cut packet just
-before a status word, and Update-IR on the falling edge has no effect that
-the ports show with `tck` stopped. The open items of release 1.4 that its
-record lists (surviving mutants of the top's draw, the shift gaps meeting
-1 ns only at the check's 1 ps) stand, and the top's survivors are to be
-judged again by the next mutant run.
+Open, not failing any check, and written down (record release 1.6,
+section 6): `make signoff` took 364 minutes against the aim of three
+hours; the new layouts do not keep release 1.4's pin places (53 of the
+top's 144 pins and 124 of the engine's 138 moved), so a chip takes release
+1.6's views whole, and `runs/handoff_manifest.txt` is still release
+1.4's (release 1.6's views come from `make handoff` on a clean checkout);
+the engine's IR drop in the functional workload is
+0.394% against its 0.4% share; the testbench leaves out escape words in
+S-6 and S-7 and a cut packet just before a status word, and Update-IR on
+the falling edge has no effect that the ports show with `tck` stopped;
+the top's mutant draw leaves the five survivors that the design review
+reasons unobservable at the ports (section 2), and the shift gaps meet
+1 ns only at the check's 1 ps. Nothing is in `signoff/pending` or
+`tb/pending`, since no check failed. The 1.2 GHz grade is built on
+release 1.4's RTL and not on release 1.6's.
 
 ## Use
 
