@@ -253,10 +253,10 @@ GDS, then ran the whole sign-off runs under the release bars and the own
 checks. The commits after ``6a4f509`` change documents and ``runs/``
 only, so the run judged the RTL, testbench and flow of build I.
 
-- Both levels' synthesized netlists, final DEFs and the engine's timing
-  views equal build I's byte for byte, so the release judged build I's
-  layouts, and the deliverables made on build I (sizes, hold reports,
-  hand-off views) stand for them.
+- Both levels' synthesized netlists and final DEFs, and the engine's SS
+  timing view, equal build I's byte for byte, so the release judged build
+  I's layouts, and the sizes and hold reports made on build I stand for
+  them.
 - ``castres_engine``, func 12:34 to 13:14 and shift 13:14 to 13:54:
   SIGNOFF PASS, 28 checks passed each (the 27 of build I's runs and
   ``record``, which compared with the figures that build I's runs wrote),
@@ -282,7 +282,7 @@ only, so the run judged the RTL, testbench and flow of build I.
   edge).
 
 The top's mutant check scored 26 of 30 and 19 of 20, as in release 1.4,
-with the same five survivors in the same lines (numbered 3, 16, 18, 28
+with the same five survivors in the same statements (numbered 3, 16, 18, 28
 and 107 in this draw; design review, section 2). A run of that check
 alone on build I (``--only mutants -j 1``, 12:33 to 13:46, beside the
 engine's runs) gave the same score and survivors before the top's runs
@@ -301,16 +301,14 @@ mutant check builds its bench again.
 ===========================
 
 - ``make signoff`` took 364 minutes against the aim of three hours (204
-  in release 1.4). The top's runs keep one core, the only bound the
-  sign-off command offers on its two mutant models of about 23 GB, so the
-  top's checks run nearly one after another, and they took 256 and 262
-  minutes. The engine's two runs, 80 minutes one after the other, could
-  run side by side; that was not tried.
+  in release 1.4), because the top's runs at one core took 256 and 262
+  minutes (section 5). One core is the only bound the sign-off command
+  offers on its two mutant models of about 23 GB. The engine's two runs,
+  80 minutes one after the other, could run side by side; that was not
+  tried.
 - The new layouts do not keep release 1.4's pin places (section 3).
-- The IR maps were drawn from the release run's sign-off reports
-  (``ir_maps/``); sizes and hold reports were made on build I, whose
-  layouts the release run rebuilt byte for byte. ``make handoff`` ran on
-  build I only in a modified work tree, so its manifest was not taken;
+- ``make handoff`` ran on build I only in a modified work tree, so its
+  manifest was not taken;
   ``handoff_manifest.txt`` is still release 1.4's, and release 1.6's
   views are to be written by ``make handoff`` from a clean checkout.
 - The testbench leaves out escape words in S-6 and S-7 and a cut packet
