@@ -86,8 +86,8 @@ under the release bars, in one `make signoff`, with SIGNOFF PASS each;
 flat timing, skew, shift gaps, chains, scan shift with the macro enables,
 the four-state reset run, the MBIST run on the final netlists and the
 layout targets by the project's own checks, each seen to fail once on a
-bad input; hand-off views, shift hold and port hold reports and instance
-counts on build I (the same layouts); the integration notes.
+bad input; shift hold and port hold reports and instance counts on
+build I (the same layouts); the integration notes.
 
 Open, not failing any check, and written down (record release 1.6,
 section 6): `make signoff` took 364 minutes against the aim of three
