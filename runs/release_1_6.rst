@@ -256,7 +256,9 @@ only, so the run judged the RTL, testbench and flow of build I.
 - Both levels' synthesized netlists and final DEFs, and the engine's SS
   timing view, equal build I's byte for byte, so the release judged build
   I's layouts, and the sizes and hold reports made on build I stand for
-  them.
+  them. ``make handoff`` then wrote the hand-off views from the release
+  run's clean clone (manifest ``handoff_manifest.txt``, commit
+  ``b990246``, work tree clean).
 - ``castres_engine``, func 12:34 to 13:14 and shift 13:14 to 13:54:
   SIGNOFF PASS, 28 checks passed each (the 27 of build I's runs and
   ``record``, which compared with the figures that build I's runs wrote),
@@ -307,10 +309,6 @@ mutant check builds its bench again.
   80 minutes one after the other, could run side by side; that was not
   tried.
 - The new layouts do not keep release 1.4's pin places (section 3).
-- ``make handoff`` ran on build I only in a modified work tree, so its
-  manifest was not taken;
-  ``handoff_manifest.txt`` is still release 1.4's, and release 1.6's
-  views are to be written by ``make handoff`` from a clean checkout.
 - The testbench leaves out escape words in S-6 and S-7 and a cut packet
   just before a status word, and Update-IR on the falling edge has no
   effect that the ports show with ``tck`` stopped (section 2).

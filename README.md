@@ -86,16 +86,15 @@ under the release bars, in one `make signoff`, with SIGNOFF PASS each;
 flat timing, skew, shift gaps, chains, scan shift with the macro enables,
 the four-state reset run, the MBIST run on the final netlists and the
 layout targets by the project's own checks, each seen to fail once on a
-bad input; shift hold and port hold reports and instance counts on
-build I (the same layouts); the integration notes.
+bad input; the hand-off views from the release run's clean clone
+(`runs/handoff_manifest.txt`); shift hold and port hold reports and
+instance counts on build I (the same layouts); the integration notes.
 
 Open, not failing any check, and written down (record release 1.6,
 section 6): `make signoff` took 364 minutes against the aim of three
 hours; the new layouts do not keep release 1.4's pin places (53 of the
 top's 144 pins and 124 of the engine's 138 moved), so a chip takes release
-1.6's views whole, and `runs/handoff_manifest.txt` is still release
-1.4's (release 1.6's views come from `make handoff` on a clean checkout);
-the engine's IR drop in the functional workload is
+1.6's views whole; the engine's IR drop in the functional workload is
 0.394% against its 0.4% share; the testbench leaves out escape words in
 S-6 and S-7 and a cut packet just before a status word, and Update-IR on
 the falling edge has no effect that the ports show with `tck` stopped;
