@@ -116,7 +116,7 @@ early check at both levels (the top's on its synthesized netlist), and
 runs the testbench and its coverage at both levels and the engine's
 mutants through the sign-off command, and the 1.2 GHz grade's engine
 through global placement with its checks, early run and proof. On this
-machine `.ci/run` took 21.9 minutes (beside two sign-off runs) from a clean clone of `6a4f509` with
+machine `.ci/run` took 23.9 minutes from a clean clone of `8aa2bd0` with
 an empty HOME.
 
 The top's mutant check is left out of CI. It builds two models of about
